@@ -1,0 +1,473 @@
+Duckweed-INA interface specification
+====================================
+
+Duckweed-INA sits in one ingress pipe of the switch, between the parser and the traffic
+manager. Each clk_core cycle it can take one pass of a packet header vector (PHV) that
+carries 32 int32 gradient elements and 96 bits of metadata. For an aggregation pass it
+checks the worker against the slot's bitmap, adds the elements into the slot's running
+sums and, when the last worker of the round has contributed, writes the sums back into
+the pass so that the switch can multicast it. Every accepted pass leaves the block
+exactly once, in the order in which it was granted, with an action code in its metadata.
+The block never drops a pass and never stalls its output.
+
+This document says what is seen at the ports and registers. The plan of record
+(the Duckweed-INA design specification) says how it is built. Sizes follow the package
+constant ``LANES`` (lanes per stage, 8 in this design), so a pass holds ``4 x LANES`` = 32
+elements and the PHV is ``32 x 4 x LANES + 96`` = 1,120 bits wide.
+
+Ports of ``duckweed``
+---------------------
+
+Inputs are sampled and outputs change on the rising edge of the clock in the last column.
+``PHV`` is 1,120.
+
+=======================  =====  ===============================================  ==========
+Port                     Dir    Function                                         Clock
+=======================  =====  ===============================================  ==========
+clk_core                 in     Datapath clock, 1.0625 GHz (period 941.18 ps)
+rst_core_n               in     Core reset, active low, asynchronous to all      (any)
+fresh_valid              in     Fresh pass offered                               clk_core
+fresh_ready              out    Fresh pass taken at this edge if valid           clk_core
+fresh_data[PHV-1:0]      in     Fresh pass                                       clk_core
+recirc_valid             in     Recirculated pass offered                        clk_core
+recirc_ready             out    Recirculated pass taken at this edge if valid    clk_core
+recirc_data[PHV-1:0]     in     Recirculated pass                                clk_core
+out_valid                out    Pass leaving, no backpressure                    clk_core
+out_data[PHV-1:0]        out    Pass leaving                                     clk_core
+pt_in_valid              in     Pass-through bus word valid                      clk_core
+pt_in_data[511:0]        in     Pass-through bus word                            clk_core
+pt_out_valid             out    Pass-through bus word valid, 5 cycles later      clk_core
+pt_out_data[511:0]       out    Pass-through bus word                            clk_core
+clk_fabric               in     Register bus clock, 500 MHz
+rst_fabric_n             in     Fabric reset, active low, asynchronous           (any)
+ahb_hsel                 in     AHB-Lite slave select                            clk_fabric
+ahb_haddr[11:0]          in     Byte address                                     clk_fabric
+ahb_htrans[1:0]          in     Transfer type                                    clk_fabric
+ahb_hwrite               in     Write                                            clk_fabric
+ahb_hsize[2:0]           in     Transfer size, only 3'b010 (word) is accepted    clk_fabric
+ahb_hburst[2:0]          in     Burst type, ignored                              clk_fabric
+ahb_hprot[3:0]           in     Protection, ignored                              clk_fabric
+ahb_hwdata[31:0]         in     Write data                                       clk_fabric
+ahb_hready               in     Previous transfer complete                       clk_fabric
+ahb_hreadyout            out    This slave's transfer complete                   clk_fabric
+ahb_hresp                out    0 OKAY, 1 ERROR                                  clk_fabric
+ahb_hrdata[31:0]         out    Read data                                        clk_fabric
+tck                      in     Test clock, 50 MHz
+trst_n                   in     TAP reset, active low, asynchronous              (any)
+tms                      in     Test mode select                                 tck rising
+tdi                      in     Test data in                                     tck rising
+tdo                      out    Test data out                                    tck falling
+scan_en                  in     Scan shift enable                                clk_core
+scan_in[31:0]            in     Scan chain inputs                                clk_core
+scan_out[31:0]           out    Scan chain outputs                               clk_core
+=======================  =====  ===============================================  ==========
+
+The scan ports are declared in the RTL, where ``scan_out`` is tied low. The chains are
+stitched in the layout.
+
+Ports of ``duckweed_stage``
+---------------------------
+
+The four stage partitions are identical hardened blocks, named ``u_stage0`` to
+``u_stage3`` in the top. Every west input and every east output is registered inside the
+stage. ``MACROS_PER_STAGE`` is ``LANES / 2`` = 4.
+
+==================================  ===  ==========================================  ======
+Port                                Dir  Function                                    Edge
+==================================  ===  ==========================================  ======
+clk_core                            in   Clock                                       south
+rst_n                               in   Synchronous reset, active low               south
+stage_index[1:0]                    in   Position of this copy (strap, 0 to 3)       south
+vec_in_valid                        in   Pass valid                                  west
+vec_in_data[PHV-1:0]                in   Pass                                        west
+vec_out_valid                       out  Pass valid, 3 cycles later                  east
+vec_out_data[PHV-1:0]               out  Pass, rotated by LANES elements             east
+bus_in_valid                        in   Bus word valid                              west
+bus_in_data[511:0]                  in   Bus word                                    west
+bus_out_valid                       out  Bus word valid, 1 cycle later               east
+bus_out_data[511:0]                 out  Bus word                                    east
+scan_en                             in   Scan shift enable                           south
+test_mode                           in   Scan test mode (memory bypass)              south
+scan_in[31:0]                       in   Scan segment inputs                         south
+scan_out[31:0]                      out  Scan segment outputs                        south
+mbist_enable                        in   MBIST owns the memories                     south
+mbist_read                          in   MBIST read at mbist_address                 south
+mbist_write                         in   MBIST write at mbist_address                south
+mbist_address[6:0]                  in   MBIST address                               south
+mbist_background[2:0]               in   Data background, 0 to 6                     south
+mbist_invert                        in   Use the inverted background                 south
+mbist_clear                         in   Clear the sticky fail bits                  south
+mbist_fail[MACROS_PER_STAGE-1:0]    out  Sticky fail bit of each sum memory          south
+==================================  ===  ==========================================  ======
+
+``rst_n`` and the MBIST inputs are registered at the stage's south edge, so each acts one
+cycle after it arrives.
+
+Pass format
+-----------
+
+Element ``i`` (0 to 31) occupies PHV bits ``[32i+31:32i]``. The 96 metadata bits start at
+bit 1,024. The table gives each field's offset from bit 1,024.
+
+============  ======  ====  =====================================================
+Field         Offset  Bits  Meaning
+============  ======  ====  =====================================================
+aggregate     0       1     1 for an aggregation pass, 0 for any other pass
+pass          1       1     0 for elements 0 to 31 of the packet, 1 for 32 to 63
+pool          2       1     Which of the slot's two shadow copies this round uses
+slot          3       5     Aggregation slot, 0 to 31
+worker        8       5     Worker index
+job           13      6     Job table index
+generation    19      5     Must equal the job entry's generation
+elements      24      6     Valid elements in this pass, 1 to 32
+action        30      3     Written by the block (see Action codes)
+group         33      16    Written by the block with the job's multicast group
+opaque        49      47    Passed through unchanged
+============  ======  ====  =====================================================
+
+Action codes
+~~~~~~~~~~~~
+
+The ``action`` field of an input pass is ignored. Codes 6 and 7 are used only between the
+ingress and the output stage, where they tell the stages to overwrite the sums instead of
+adding. They never appear on ``out_data``.
+
+=====  =================  ====================================================================
+Code   Name               Meaning at the output
+=====  =================  ====================================================================
+0      FORWARD            Not an aggregation pass. Only the action field was written.
+1      CONSUMED           Contribution added. The elements are the worker's own.
+2      MULTICAST          Round complete. The valid elements are the new sums.
+3      UNICAST            Retransmission after completion. The valid elements are the stored sums.
+4      DUPLICATE          Retransmission before completion. No state changed.
+5      ERROR              Refused (see the aggregation rule). No state changed.
+6      CONSUMED_FIRST     Internal. Leaves as CONSUMED.
+7      MULTICAST_FIRST    Internal. Leaves as MULTICAST.
+=====  =================  ====================================================================
+
+Vector interfaces
+-----------------
+
+``fresh`` and ``recirc`` are valid/ready streams. A pass is accepted at a rising edge of
+clk_core at which both valid and ready are high. Both readys are registers, gated only by
+the synchronised core reset, so a source can see them a full cycle ahead.
+
+``recirc_ready`` is high unless the core logic is in reset or initialisation, MBIST is
+requested or running, or a bubble is scheduled. ``fresh_ready`` is loaded at each edge
+with "no recirculated pass accepted at this edge and no bubble scheduled", and is also low
+in reset, initialisation and MBIST. Recirculation therefore has strict priority, and no
+accepted pass ever waits. A fresh pass is granted at the edge after its acceptance and a
+recirculated one two edges after, so a fresh pass and a recirculated pass accepted at the
+same edge are granted fresh first.
+
+``out_valid`` and ``out_data`` are registers. A fresh pass leaves exactly 16 clk_core
+cycles after the edge at which it was accepted, and a recirculated pass exactly 17. Passes
+leave in grant order. There is no backpressure, so the traffic manager must take one pass
+in every cycle. While ``out_valid`` is low, ``out_data`` holds no meaning.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+The traffic manager's 512-bit cell-data bus crosses the block in five registers, one at
+the top's west side and one in each stage, so ``pt_out_valid`` and ``pt_out_data`` equal
+``pt_in_valid`` and ``pt_in_data`` of exactly five clk_core cycles earlier. These registers
+have neither reset nor clock gate. The bus keeps transferring through a core reset, the
+initialisation and MBIST, because the traffic manager has no way to hold it. After
+power-up ``pt_out_valid`` is known five cycles after ``pt_in_valid`` is.
+
+Aggregation rule
+----------------
+
+A pass with ``aggregate`` = 0 leaves with ``action`` = FORWARD and every other bit
+unchanged, and changes no state.
+
+For an aggregation pass from worker ``w`` on ``{pass, pool p, slot}`` of job ``j``, the job
+entry ``j`` is read and the rule below is applied. The state is a pair of 32-bit bitmaps
+``bitmap[pass][slot][0..1]`` (one per pool), a completion flag ``flag[pass][pool][slot]``
+and the sums ``sum[pass][pool][slot][0..31]``.
+
+1. The job is disabled, ``generation`` differs from the entry's, ``w`` is at or above the
+   entry's worker count, or ``elements`` is 0 or above 32: ERROR. No state changes.
+2. Bit ``w`` of ``bitmap[p]`` is already set, so this is a retransmission: UNICAST with the
+   stored sums if ``flag[p]`` is set, else DUPLICATE. No state changes.
+3. Otherwise the pass is a new contribution. It is the first of its round when
+   ``bitmap[p]`` is zero. The first contribution overwrites the sums with its elements and
+   clears ``flag[p]``. Any later one adds its elements to the sums, modulo 2^32. Bit ``w``
+   is set in ``bitmap[p]`` and cleared in ``bitmap[1-p]``. When the popcount of the new
+   ``bitmap[p]`` equals the worker count, the round completes: MULTICAST with the new sums,
+   and ``flag[p]`` is set. Otherwise CONSUMED.
+
+Every aggregation pass leaves with ``group`` set to the job entry's group field, ERROR
+passes included. Only the valid elements take part: element ``i`` of the pass is valid
+when ``i < elements``. An invalid element neither adds nor writes, and leaves unchanged.
+The passes of one round on one ``{pass, slot}`` are expected to carry the same element
+count. Where a later contribution carries more elements than the first, the sums of the
+extra elements include whatever the previous round left there.
+
+The two passes of a packet are tracked separately, so both halves complete on the same
+packet as long as the recirculation port keeps the order of passes.
+
+Passes that meet
+~~~~~~~~~~~~~~~~
+
+Every outcome below is exactly the one that the rule gives when the passes and register
+accesses are applied one at a time, in grant order.
+
+* Passes to the same ``{pass, slot}`` one, two or three cycles apart, in any mix of pools
+  and workers, see each other's bitmap, flag and sum updates. The block forwards the two
+  writes in flight, and never uses a memory's read-during-write result.
+* A job table access from the AHB slave is made in a one-cycle bubble in the grant
+  sequence. Passes granted before the bubble use the old entry and passes granted after
+  it use the new one.
+* A slot clear is made in a two-cycle bubble. Passes granted before it update the state,
+  which the clear then erases. Passes granted after it see an empty slot.
+* MBIST takes the memories only after the last accepted pass has left (see MBIST).
+* A fresh and a recirculated pass accepted at the same edge are granted fresh first.
+
+Registers
+---------
+
+The AHB-Lite slave on clk_fabric decodes a 4 KB space. Only word transfers
+(``ahb_hsize`` = 3'b010) to word-aligned addresses are accepted. Every other access
+(another size, an unaligned or unmapped address) ends with the two-cycle ERROR response
+and has no effect. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is served as a
+sequence of single transfers.
+
+============  ===========  ======  =============================================================
+Address       Name         Access  Contents
+============  ===========  ======  =============================================================
+0x000         ID           RO      0x4457_0100
+0x004         STATUS       RO      Bit 0 CORE_READY, the synchronised core_ready
+0x008         SLOT_CLEAR   WO      Write bits [4:0] = slot to clear it. Reads return 0
+0x00C         TABLE        RW1C    Bit 0 CLEARED, set by every initialisation, write 1 to clear
+0x010         ACCEPTED     RO      Passes granted, 32 bits, wrapping
+0x014         MULTICAST    RO      Aggregation passes that left as MULTICAST
+0x018         UNICAST      RO      Aggregation passes that left as UNICAST
+0x01C         DUPLICATE    RO      Aggregation passes that left as DUPLICATE
+0x020         ERROR        RO      Aggregation passes that left as ERROR
+0x400-0x4FC   JOB[0..63]   RW      Job table entry ``(address - 0x400) / 4``
+============  ===========  ======  =============================================================
+
+Writes to a read-only register are ignored and answered OKAY. ID and STATUS are answered
+in the fabric domain, with one wait state at most. Every other register lives in the core
+domain and is reached through the handshake described under Clock-domain crossings. A
+core-domain access takes several wait states and is answered ERROR, without effect, while
+CORE_READY is low.
+
+The counters are cleared by the core reset only. A counter read returns its value at the
+moment the core side takes the request.
+
+Job table entry
+~~~~~~~~~~~~~~~
+
+========  ====  =================================================================
+Bits      Name  Meaning
+========  ====  =================================================================
+0         EN    Job enabled
+6:1       WC    Worker count, 1 to 32
+22:7      GRP   Multicast group
+27:23     GEN   Generation
+31:28           Read as 0, ignored on write
+========  ====  =================================================================
+
+A write whose WC is 0 or above 32 is refused with the ERROR response and leaves the entry
+unchanged, whatever EN says. The initialisation clears every entry.
+
+Slot clear and reprogramming a slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot keeps its bitmaps, completion flags and sums when its job ends or is rewritten. A
+write to SLOT_CLEAR zeroes the bitmap words of the slot for both passes and its four
+completion flags. The sums are not cleared, because the first contribution of a round
+overwrites them. The write is answered once the clear has been made.
+
+Software must give a slot to another job, or to a new generation of the same job, in this
+order:
+
+1. Write the old job entry with EN = 0.
+2. Clear the slot.
+3. Write the new entry (or the old one with the new generation) with EN = 1.
+
+Between steps 1 and 3, a late pass of the old job or generation is answered ERROR and
+changes nothing, so it cannot leave a worker's bit set for the new round. Clearing before
+disabling lets such a pass in, and clearing after enabling can erase new contributions.
+Where a slot is reused without the clear, the first worker of the new job finds the old
+bitmap and flag, and is answered as a retransmission of the old round (UNICAST with the
+old sums if that round completed).
+
+Clock-domain crossings
+----------------------
+
+clk_core, clk_fabric and tck are mutually asynchronous in functional operation.
+
+* Fabric to core and back, the register access uses a four-phase request and acknowledge
+  handshake. The fabric side raises the request with the access held stable, the core side
+  performs it and raises the acknowledge with the response held stable, and each side
+  lowers its signal after seeing the other's. Each signal crosses through a two-flop
+  synchroniser. A new request is raised only after the acknowledge of the previous one has
+  been seen low.
+* core_ready goes from the core to the fabric through a two-flop synchroniser.
+* The RUNBIST request goes from tck to clk_core through a two-flop synchroniser. MBIST done
+  goes back through one, and qualifies the status word, which is stable while done is high.
+* The scan test mode flag is set by the TAP and held static while it is used.
+
+Resets
+------
+
+Each clock has its own active-low reset. rst_core_n and rst_fabric_n pass through two-flop
+synchronisers and act synchronously. trst_n acts asynchronously on the TAP.
+
+=============  ========================  =================================================
+Reset          Minimum length            Clears
+=============  ========================  =================================================
+rst_core_n     8 clk_core cycles         Every valid bit, the pipeline, bitmap check, job
+                                         table port, counters, MBIST controller and status,
+                                         core side of the handshake, then initialisation
+rst_fabric_n   4 clk_fabric cycles       AHB slave, fabric side of the handshake
+trst_n         1 tck cycle (20 ns)       TAP controller (to Test-Logic-Reset), instruction
+                                         (IDCODE), test mode flag, RUNBIST request
+=============  ========================  =================================================
+
+The minimum lengths cover the synchroniser, the reset register at each stage's south edge,
+and the handshake flops that the reset must clear. Holding TMS high for five tck cycles
+also reaches Test-Logic-Reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Let edge R be the first clk_core edge at which the synchronised core reset is asserted.
+It is at most three clk_core edges after rst_core_n falls. Both readys are low from edge R
+until the initialisation has finished, so no pass is accepted after edge R. Every pass
+accepted up to edge R that has not yet left is discarded and never appears on
+``out_valid``. The pass-through bus keeps running.
+
+When the synchronised reset is released, the initialisation clears all 64 bitmap words,
+all 64 job entries and all 128 completion flags, and sets TABLE.CLEARED. It takes 64
+clk_core cycles. Then core_ready rises and both readys rise. The first pass may be
+accepted at the first edge at which a ready is high.
+
+On the fabric side, CORE_READY falls within three clk_fabric cycles. An access still
+waiting for the core when that happens ends with ERROR. Core-domain accesses are answered
+ERROR until CORE_READY is high again.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+The AHB slave returns to idle with ``ahb_hreadyout`` high and OKAY. An access that the core
+had already taken is still made in the core, and its response is dropped. The core keeps
+processing passes. For the first clk_fabric cycles after rst_fabric_n rises, until the
+synchronised core_ready is high again (at most three cycles), core-domain accesses are
+answered ERROR. ID and STATUS answer at once.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+The TAP goes to Test-Logic-Reset with IDCODE as its instruction, and test mode falls. A
+running MBIST is abandoned as if the TAP had left Run-Test/Idle (see MBIST), after which
+the core runs the initialisation and resumes traffic. Core and fabric are otherwise
+unaffected.
+
+MBIST
+-----
+
+The MBIST controller runs March C- over all 18 macros at clk_core speed:
+⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0). It repeats the march with seven
+data backgrounds, so that every pair of bits in a word holds different values in some
+pass. Background 0 is all zeros, and background ``b`` from 1 to 6 sets bit ``i`` of the
+word to bit ``b - 1`` of ``i``, which gives alternating groups of 1, 2, 4, 8, 16 and 32
+bits. In the march, 0 means the background and 1 its inverse. The controller issues one
+read or one write per cycle over addresses 0 to 127. Each memory's collar skips addresses
+beyond its depth and compares its read data with the expected data locally. A 1R1W
+memory is read on its read port and written on its write port, never both in one cycle.
+One run takes 7 x 10 x 128 = 8,960 operation cycles, plus a few cycles for the broadcast
+registers.
+
+The run is started from the TAP. While RUNBIST is the current instruction and the TAP
+controller is in Run-Test/Idle, the RUNBIST request is high. When the synchronised request
+rises, both readys and core_ready fall. The march starts only after the last accepted pass
+has left the output stage, 18 cycles later. When it ends, done is set. The result (done,
+go and one sticky fail bit per macro) is held until the next run starts or a core reset.
+
+When the request falls (the TAP leaves Run-Test/Idle or changes instruction), the core
+runs the initialisation, sets TABLE.CLEARED and resumes traffic. A request that falls
+before the run has ended abandons it, and done stays low. Software must therefore
+reprogram the job table and clear the slots after every MBIST run.
+
+=========  ==========================================================
+Index      Macro
+=========  ==========================================================
+4k + m     Stage k sum memory m, which holds lanes 2m and 2m+1 (k, m 0 to 3)
+16         Bitmap memory (64x64)
+17         Job table (64x28)
+=========  ==========================================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 as laid out in the reference lecture on the JTAG bus
+(sections on the TAP controller and on the instruction set). The 16-state controller
+changes state on the rising edge of tck. TDO changes on the falling edge of tck. In
+Shift-IR and Shift-DR it carries bit 0 of the selected register, and in every other state
+it is 0. The instruction register is 4 bits wide and captures 4'b0001. Registers shift
+least significant bit first. Test-Logic-Reset selects IDCODE. There is no boundary
+register, so EXTEST and SAMPLE/PRELOAD are not implemented.
+
+===========  ======  ============  ==============================================================
+Instruction  Code    Register      Effect
+===========  ======  ============  ==============================================================
+IDCODE       0010    IDCODE (32)   Captures 0x1D1AA0B3 (bit 0 set)
+RUNBIST      0011    RUNBIST (20)  Runs MBIST while the controller is in Run-Test/Idle
+SCAN_MODE    0100    BYPASS (1)    Sets test mode while it is the current instruction
+BYPASS       1111    BYPASS (1)    Captures 0. Every other code is BYPASS too
+===========  ======  ============  ==============================================================
+
+The IDCODE's manufacturer field (bits 11:1) is a top-level parameter for the chip team to
+set. The RUNBIST register captures ``{done, go, fail[17:0]}`` in Capture-DR, so bits 0 to
+17 are the macros' fail bits in the order of the table above, bit 18 is go and bit 19 is
+done. go is 1 only when done is 1 and no fail bit is set. Shifted-in data is ignored.
+
+A RUNBIST sequence is: load RUNBIST, go to Run-Test/Idle and stay there for at least 500
+tck cycles, then go through Capture-DR to Shift-DR and shift out 20 bits.
+
+Test mode and scan
+------------------
+
+SCAN_MODE drives the test mode flag. In test mode:
+
+* each memory wrapper holds its macro's read and write enables low, so the contents are
+  kept through shift and capture, and drives its read data from an observation register
+  that captures, every clk_core cycle, an XOR fold of the address, data, mask and enable
+  signals at the macro's inputs. The logic around each memory is then both controlled and
+  observed by scan.
+* the reset synchronisers are bypassed, so rst_core_n and rst_fabric_n act directly.
+
+``scan_en`` selects shift in every scan flop and enables every clock gate. The block has 32
+scan chains through every clk_core and clk_fabric flop. Chain ``i`` runs from
+``scan_in[i]`` through a segment of the top, then segment ``i`` of stages 0 to 3, to
+``scan_out[i]``, with a lockup latch at each stage's exit and wherever the chain passes
+between clk_core and clk_fabric flops. The TAP's flops are not on the chains, because they
+hold SCAN_MODE during shift. Chains invert, since the scan flops have only an inverted
+output. The chain map is delivered as a hand-off view.
+
+In shift, clk_core and clk_fabric are pulsed together at up to 100 MHz. In capture, only
+one of clk_core and clk_fabric may pulse in any one capture cycle. The two arrive through
+separate tester channels with more skew than a fabric-to-core crossing can tolerate, and
+pulsing one at a time removes the race.
+
+Simulation models of the memories
+---------------------------------
+
+The kit ships no usable simulation model of its register files and of the 64x28 RAM, so
+the project provides its own (``sim/``), with the macros' names and pins. Contents start
+unknown. A test can plant a stuck bit in one macro with plusargs:
+``+stuck_instance=TEXT +stuck_bit=N +stuck_value=V`` makes bit ``N`` of every word read
+from the macro whose hierarchical name contains ``TEXT`` read as ``V``. The macro
+instances are named so that these texts select exactly one of them:
+
+=================================  ===========================
+TEXT                               Macro
+=================================  ===========================
+``u_stage<k>.gen_lane_pair[<m>]``  Stage k sum memory m
+``u_bitmap_memory``                Bitmap memory
+``u_job_memory``                   Job table
+=================================  ===========================
