@@ -207,6 +207,23 @@ extra elements include whatever the previous round left there.
 The two passes of a packet are tracked separately, so both halves complete on the same
 packet as long as the recirculation port keeps the order of passes.
 
+What the network must guarantee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule counts every contribution exactly once only under two assumptions about the
+network, which the protocol models (model/README.rst) show to be necessary.
+
+* A copy of worker ``w``'s round ``r`` contribution reaches the block before ``w``'s
+  round ``r + 1`` contribution to the same ``{pass, slot}``, or never. The bound is one
+  round, not two, because ``w``'s next contribution clears its bit in the other pool.
+  For example, with two workers on pool 0: worker 0 is CONSUMED, worker 1 completes the
+  round (MULTICAST a+b), worker 1 starts the next round on pool 1 (CONSUMED), and a late
+  copy of worker 1's pool 0 contribution then finds its bit clear and is added again
+  (MULTICAST a+2b).
+* Each worker receives the results of its rounds in round order, or tells them apart by
+  a round number that it carries in ``opaque``. Consecutive rounds of one slot alternate
+  pools, so a result delayed by two rounds looks like the current one.
+
 Passes that meet
 ~~~~~~~~~~~~~~~~
 
