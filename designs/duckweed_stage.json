@@ -1,0 +1,68 @@
+{
+  "top": "duckweed_stage",
+  "files": [
+    "rtl/duckweed_pkg.sv",
+    "rtl/duckweed_clock_gate.sv",
+    "rtl/duckweed_mbist_collar.sv",
+    "rtl/duckweed_sum_memory.sv",
+    "rtl/duckweed_lane_pair.sv",
+    "rtl/duckweed_stage.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "duckweed_tb",
+    "files": [
+      "rtl/duckweed_synchronizer.sv",
+      "rtl/duckweed_reset_synchronizer.sv",
+      "rtl/duckweed_bitmap_memory.sv",
+      "rtl/duckweed_job_memory.sv",
+      "rtl/duckweed_ingress.sv",
+      "rtl/duckweed_bitmap_check.sv",
+      "rtl/duckweed_output_stage.sv",
+      "rtl/duckweed_event_counters.sv",
+      "rtl/duckweed_core_control.sv",
+      "rtl/duckweed_handshake_core.sv",
+      "rtl/duckweed_ahb_slave.sv",
+      "rtl/duckweed_mbist_controller.sv",
+      "rtl/duckweed_tap.sv",
+      "rtl/duckweed.sv",
+      "tb/duckweed_tb_pkg.sv",
+      "tb/duckweed_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_stage0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/duckweed_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "sdc/duckweed_stage.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

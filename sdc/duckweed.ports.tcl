@@ -1,0 +1,91 @@
+# Port budgets, asynchronous inputs and clock crossings of duckweed, for every mode
+
+source /opt/signoff/sdc.tcl
+
+# Every input and output of an interface takes the same budget, from the mean arrival
+proc interface_budget {outside ports budget} {
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# clk_core
+set core_outside [at_mean_arrival clk_core]
+if {$test_clocks} {
+  # In test mode the reset synchronisers are bypassed, and the tester drives the resets
+  # like any other input.
+  interface_budget $core_outside {fresh_* recirc_* out_* pt_* scan_* rst_core_n} 4000
+} else {
+  interface_budget $core_outside fresh_* 420
+  interface_budget $core_outside recirc_* 500
+  interface_budget $core_outside out_* 380
+  interface_budget $core_outside pt_* 470
+}
+
+# clk_fabric
+set fabric_outside [at_mean_arrival clk_fabric]
+if {$test_clocks} {
+  interface_budget $fabric_outside {ahb_* rst_fabric_n} 4000
+} else {
+  interface_budget $fabric_outside ahb_* 900
+}
+
+# tck
+# TDO changes on the falling edge and the next device samples it on the rising edge, so
+# the chip's 9 ns leave half a cycle less 9 ns inside.
+set tck_outside [at_mean_arrival tck]
+interface_budget $tck_outside {tms tdi tdo} 9000
+
+# Asynchronous inputs
+# Outside test each reset enters through a two-flop synchroniser. The zero input delay
+# only gives the timer a launch, and the bound of one core period replaces it.
+if {!$test_clocks} {
+  set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+  set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+  set_input_delay -clock tck 0 [get_ports trst_n]
+  # Asynchronous resets: at most one core period to the first flop, and no hold check
+  set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+  set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+}
+
+# Outside shift and capture the tester leaves the scan pins idle. They are bounded like
+# the resets, because the scan paths exist in every mode.
+if {!$test_clocks} {
+  set_input_delay -clock clk_core 0 [get_ports scan_in*]
+  set_output_delay -clock clk_core 0 [get_ports scan_out*]
+  # Idle scan pins: at most one core period, and no hold check
+  set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  # Idle scan pins: at most one core period, and no hold check
+  set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
+}
+
+# Clock crossings
+# Every crossing passes a two-flop synchroniser or carries data held stable by one, so it
+# is bounded to one core period and has no hold check. clk_core and clk_fabric share
+# one waveform in shift and capture and are timed together there.
+if {!$test_clocks} {
+  # Register access handshake and core_ready, core to fabric
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+  # Register access handshake, fabric to core
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+}
+# RUNBIST request, and test mode where no case analysis holds it, into the core
+set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+# Test mode into the fabric reset's scan bypass
+set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_fabric]
+# MBIST done and the status word that it qualifies, into the TAP
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]

@@ -1,0 +1,80 @@
+# Duckweed-INA stage partition
+include = "signoff/duckweed_stage.limits.toml"
+design = "designs/duckweed_stage.json"
+
+[files]
+synth = "build/duckweed_stage/1_synth.v"
+odb = "build/duckweed_stage/final.odb"
+gds = "build/duckweed_stage/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/duckweed_stage.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/duckweed_stage.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/duckweed_stage.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/duckweed_stage.mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement"
+
+# Port budgets, derived from the top's in the constraints document
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mbist_fail*"
+output_ns = [-0.012, 0.513]
+
+[[timing.port]]
+name = "vec_in_*"
+input_ns = [0.020, 0.460]
+
+[[timing.port]]
+name = "bus_in_*"
+input_ns = [0.020, 0.460]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.460]
+
+[[timing.port]]
+name = "stage_index*"
+input_ns = [0.020, 0.460]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.020, 0.460]
+
+[[timing.port]]
+name = "vec_out_*"
+output_ns = [-0.012, 0.513]
+
+[[timing.port]]
+name = "bus_out_*"
+output_ns = [-0.012, 0.513]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.020, 0.260]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.012, 0.242]
