@@ -372,9 +372,16 @@ Fabric reset alone
 
 The AHB slave returns to idle with ``ahb_hreadyout`` high and OKAY. An access that the core
 had already taken is still made in the core, and its response is dropped. The core keeps
-processing passes. For the first clk_fabric cycles after rst_fabric_n rises, until the
-synchronised core_ready is high again (at most three cycles), core-domain accesses are
-answered ERROR. ID and STATUS answer at once.
+processing passes.
+
+rst_fabric_n acts through a two-flop synchroniser, so the slave leaves reset at edge F, the
+second rising edge of clk_fabric after rst_fabric_n rises. The master must start no
+transfer before edge F. Until then the slave is still in reset, so it ignores a transfer
+and answers it as an idle slave, OKAY with read data 0. The first transfer may have its
+address phase in the cycle that follows edge F. From then on ID and STATUS answer at
+once, while core-domain accesses are answered ERROR until the synchronised core_ready is
+high again, which takes at most two more clk_fabric cycles. The core reset behaves alike:
+the first pass can be accepted only once a ready is high, after the initialisation.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~
