@@ -1,0 +1,36 @@
+# Stage partition power grid on M1 to M6, with its supply pins on the M6 straps
+
+source [file dirname [info script]]/common.tcl
+
+open_checkpoint 2_floorplan
+connect_supply
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# Rails on M1 and M2, vertical M5 straps, horizontal M6 straps. The M6 straps are the
+# block's supply pins, which the top reaches from M7.
+define_pdn_grid -name stage -voltage_domains CORE -pins M6
+add_pdn_stripe -grid stage -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid stage -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid stage -layer M5 {*}$strap_m5
+add_pdn_stripe -grid stage -layer M6 {*}$strap_m6
+add_pdn_connect -grid stage -layers {M1 M2}
+add_pdn_connect -grid stage -layers {M2 M5}
+add_pdn_connect -grid stage -layers {M5 M6}
+
+# Memories
+# Their supply pins are M4 bars across the macro, reached by the M5 straps above.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Every memory's supply pins must reach the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/3_pdn_$net.rpt
+}
+
+report_step 3_pdn
+save_checkpoint 3_pdn

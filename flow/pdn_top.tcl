@@ -1,0 +1,44 @@
+# Top-level trial power grid
+# The top's own regions get the stage's grid (M1 and M2 rails, M5 and M6 straps). M7
+# straps run over the whole die and cross every stage's M6 supply pins. The M8 and
+# M9 mesh to the bumps joins later.
+
+source [file dirname [info script]]/common.tcl
+
+open_checkpoint 2_floorplan
+connect_supply
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# V6 cuts stand 78 nm apart: pdngen's default pitch breaks the deck's V6 spacing.
+set v6_cut_pitch {0.078 0.078}
+
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 {*}$strap_m5
+add_pdn_stripe -grid top -layer M6 {*}$strap_m6
+add_pdn_stripe -grid top -layer M7 {*}$strap_m7 -snap_to_grid
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Stages
+# Their supply pins are the M6 straps, reached from the M7 straps above.
+define_pdn_grid -name stages -voltage_domains CORE -macro -cells duckweed_stage
+add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Memories
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/3_pdn_$net.rpt
+}
+
+report_step 3_pdn
+save_checkpoint 3_pdn

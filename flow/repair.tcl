@@ -1,0 +1,40 @@
+# Electrical and timing repair after global placement
+
+source [file dirname [info script]]/common.tcl
+
+open_checkpoint 5_gpl
+estimate_parasitics -placement
+
+# Test controls
+# The functional constraints hold scan_en, test mode and the MBIST enable constant (on
+# ports at the stage, on register outputs at the top), which keeps their nets out of
+# repair_design although they switch between modes. Every case analysis is lifted for
+# the electrical repair and set again before timing repair.
+write_sdc -no_timestamp $report_dir/5_repair_constraints.sdc
+set channel [open $report_dir/5_repair_constraints.sdc]
+set held [regexp -all -inline -line {^set_case_analysis .*$} [read $channel]]
+close $channel
+foreach command $held {
+  regexp {^set_case_analysis \S+ (.*)$} $command -> objects
+  eval unset_case_analysis $objects
+}
+puts "Case analysis lifted for repair_design: [llength $held] settings"
+
+# Ports
+# Each switching port gets a buffer beside its pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+repair_design
+
+foreach command $held {
+  eval $command
+}
+
+# Setup at SS, then hold at both corners
+# Clocks are still ideal, so hold repair now serves the memories' 50 ps input hold.
+# The margin covers part of what the tree and the top add.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+report_step 5_repair
+save_checkpoint 5_repair

@@ -1,0 +1,105 @@
+yosys -import
+source [file dirname [info script]]/platform.tcl
+
+set top $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Libraries as black boxes for the RTL's cell and memory instances
+set slow_libraries [cell_liberty_files SS]
+foreach lib $slow_libraries {
+  read_liberty -lib $lib
+}
+foreach master $memory_masters {
+  read_liberty -lib [memory_liberty $master]
+}
+
+# RTL
+set slang_args [list -D SYNTHESIS --top $top --ignore-assertions --compat vcs -j $::env(THREADS)]
+foreach module [concat $memory_masters $::env(BLACKBOX_MODULES)] {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis
+# -noabc keeps the adders' structure for the delay-oriented mapping below.
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt_clean -purge
+
+# Register names
+# Flops are named after the register bit they hold, so that equivalence and scan find them.
+splitnets
+yosys rename -wire
+opt -purge
+
+# Flops
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic
+set constraint_file $out_dir/abc.constr
+set constraint_channel [open $constraint_file w]
+puts $constraint_channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraint_channel "set_load 3.898"
+close $constraint_channel
+
+set liberty_args {}
+foreach lib $slow_libraries {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use_args \
+  -constr $constraint_file -D $::env(CLOCK_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# Reports
+tee -o $report_dir/synth_check.txt check
+set stat_args {}
+foreach lib [concat $slow_libraries [lmap m $memory_masters {memory_liberty $m}]] {
+  lappend stat_args -liberty $lib
+}
+tee -o $report_dir/synth_stat.txt stat {*}$stat_args
+
+set cells [llength [split [string trim [tee -q -s result.string select -list t:*_ASAP7_75t_*]] "\n"]]
+set summary [open $report_dir/synth_cells.txt w]
+puts $summary "level $top"
+puts $summary "standard_cells $cells"
+foreach tag $vt_tags name $vt_names {
+  set list [string trim [tee -q -s result.string select -list t:*_ASAP7_75t_$tag]]
+  set count [expr {$list eq "" ? 0 : [llength [split $list "\n"]]}]
+  puts $summary [format "%s %d %.1f%%" $name $count [expr {100.0 * $count / $cells}]]
+}
+foreach master [concat $memory_masters $::env(BLACKBOX_MODULES)] {
+  set list [string trim [tee -q -s result.string select -list t:$master]]
+  set count [expr {$list eq "" ? 0 : [llength [split $list "\n"]]}]
+  puts $summary "$master $count"
+}
+close $summary
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.new.v
+
+# A hardened block's instances drop the parameters that the front end gives its black
+# box (its local constants), since the block's own netlist takes none.
+set channel [open $out_dir/1_synth.new.v]
+set netlist [read $channel]
+close $channel
+foreach module $::env(BLACKBOX_MODULES) {
+  regsub -all -lineanchor "^(\\s*$module) #\\((?:\\s*\\.\\w+\\(\[^()\]*\\),?)*\\s*\\)" $netlist {\1} netlist
+}
+set channel [open $out_dir/1_synth.new.v w]
+puts -nonewline $channel $netlist
+close $channel
