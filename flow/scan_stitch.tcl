@@ -1,0 +1,652 @@
+# Scan chain stitching by placement, after global placement
+
+source [file dirname [info script]]/common.tcl
+
+read_db $build_dir/5_gpl.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Chained clocks and cells
+# Flops of other clocks (the TAP's tck) stay off the chains.
+set scan_clocks {clk_core clk_fabric}
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set first_stage_pattern {*synchronizer.first_stage*}
+
+# Chain count from the scan ports
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+set scan_ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_*\[*\]}]
+if {$chains == 0 || [llength $scan_ports] != 2 * $chains} {
+  error "scan ports: $chains scan_in bits, [llength $scan_ports] scan_in and scan_out bits in all"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    error "no scan_out\[$chain\] for scan_in\[$chain\]"
+  }
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return $net
+}
+
+# Clock root port, and whether it arrives inverted
+proc clock_root {iterm} {
+  set inverted 0
+  set net [net_of $iterm]
+  while {$net ne ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* {set net [net_of [$inst findITerm CLK]]}
+      BUF* - HB* {set net [net_of [$inst findITerm A]]}
+      INV* {
+        set inverted [expr {!$inverted}]
+        set net [net_of [$inst findITerm A]]
+      }
+      default {break}
+    }
+  }
+  return ""
+}
+
+# Scan flops by clock
+set flops_by_clock [dict create]
+set left_off {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set scan_cell [string match SDF* $master_name]
+  if {!$scan_cell && ![regexp {^(DFF|DHL|DLL)} $master_name]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "clock of [$inst getName] traces to no port"
+  }
+  lassign $root clock inverted
+  if {$clock ni $scan_clocks} {
+    if {$scan_cell} {
+      lappend left_off $inst
+    }
+    continue
+  }
+  if {!$scan_cell} {
+    error "[$inst getName] ($master_name) on $clock is not a scan cell"
+  }
+  if {$inverted || [string match SDFL* $master_name]} {
+    error "[$inst getName] is clocked on the falling edge of $clock: no lockup scheme for it"
+  }
+  dict lappend flops_by_clock $clock $inst
+}
+
+# Flops off the chains
+# Tie SE and SI low, so that the TAP holds its instruction while the chains shift.
+lassign $tie_low tie_cell tie_pin
+set tie_master [$db findMaster $tie_cell]
+foreach inst $left_off {
+  set tie [odb::dbInst_create $block $tie_master [$inst getName]_scan_tie]
+  lassign [$inst getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$inst getName]_scan_held_low]
+  [$tie findITerm $tie_pin] connect $net
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Synchroniser pairs
+# Each first stage is chained straight into its second stage. Synthesis names the
+# second stage after the signal it drives, so it is found as the one flop whose D the
+# first stage reaches through at most two gates (the synchronous reset).
+proc data_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && ![$master isBlock] && ![regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[data_loads [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set second_stage_of [dict create]
+foreach {clock insts} $flops_by_clock {
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![string match $first_stage_pattern $name]} {
+      continue
+    }
+    set second [lsearch -all -inline -exact -not [data_loads [[$inst findITerm QN] getNet] 2] $inst]
+    set second [lmap flop $second {expr {$flop in $insts ? $flop : [continue]}}]
+    if {[llength $second] != 1} {
+      error "$name: [llength $second] second stages on $clock"
+    }
+    dict set second_stage_of $inst [lindex $second 0]
+    puts "Synchroniser $name, then [[lindex $second 0] getName]"
+  }
+}
+
+# Chain ends
+# At the top a segment ends at the first block's scan_in[i], in a partition at scan_out[i].
+proc reach {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+      set output [net_of [$inst findITerm Y]]
+      if {$output ne ""} {
+        lappend found {*}[reach $output]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+set sources {}
+set sinks {}
+set block_lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set source [$block findBTerm "scan_in\[$chain\]"]
+  lappend sources $source
+  set net [$source getNet]
+  set ends [expr {$net eq "NULL" ? {} : [reach $net]}]
+  set block_pins [lsearch -all -inline -glob [lmap end $ends {
+    expr {[string match *dbITerm* $end] ? $end : ""}
+  }] *dbITerm*]
+  if {[llength $block_pins] > 1} {
+    error "scan_in\[$chain\] reaches [llength $block_pins] block pins"
+  }
+  if {[llength $block_pins] == 0} {
+    lappend sinks [$block findBTerm "scan_out\[$chain\]"]
+    lappend block_lengths 0
+    continue
+  }
+  lappend sinks [lindex $block_pins 0]
+
+  # Block segments, from each block's stitch report
+  set length 0
+  set pin [lindex $block_pins 0]
+  set visited {}
+  while {[string match *dbITerm* $pin]} {
+    set inst [$pin getInst]
+    if {$inst in $visited} {
+      error "chain $chain enters [$inst getName] twice"
+    }
+    lappend visited $inst
+    set master [[$inst getMaster] getName]
+    set pin_name [[$pin getMTerm] getName]
+    if {$pin_name ne "scan_in\[$chain\]"} {
+      error "chain $chain enters [$inst getName] at $pin_name"
+    }
+    if {![info exists segments($master)]} {
+      set report $::env(BLOCK_DIR_$master)/reports/5_stitch.txt
+      if {![file readable $report]} {
+        error "$report not readable: the top's chains are balanced against the segments of $master"
+      }
+      set channel [open $report]
+      foreach line [split [read $channel] \n] {
+        if {[regexp {^chain (\d+) flops (\d+)} $line -> index flops]} {
+          set segments($master,$index) $flops
+        }
+      }
+      close $channel
+      set segments($master) 1
+    }
+    if {![info exists segments($master,$chain)]} {
+      error "no segment $chain in the stitch report of $master"
+    }
+    incr length $segments($master,$chain)
+    set out [net_of [$inst findITerm "scan_out\[$chain\]"]]
+    set next [expr {$out eq "" ? {} : [reach $out]}]
+    if {[llength $next] != 1} {
+      error "chain $chain: [llength $next] ends after [$inst getName]/scan_out\[$chain\]"
+    }
+    set pin [lindex $next 0]
+  }
+  if {[$pin getName] ne "scan_out\[$chain\]"} {
+    error "chain $chain leaves at [$pin getName]"
+  }
+  lappend block_lengths $length
+}
+
+# Segment lengths
+# Flops go first to the chains that are shortest through the blocks.
+set clock_order [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::flops_by_clock $a]] - [llength [dict get $::flops_by_clock $b]]}
+}}} [dict keys $flops_by_clock]]
+set flop_count 0
+foreach clock $clock_order {
+  incr flop_count [llength [dict get $flops_by_clock $clock]]
+}
+set total [expr {$flop_count + [tcl::mathop::+ {*}$block_lengths]}]
+set level_length [expr {$total / $chains}]
+set targets {}
+foreach length $block_lengths {
+  lappend targets [expr {max(0, $level_length - $length)}]
+}
+set remainder [expr {$flop_count - [tcl::mathop::+ {*}$targets]}]
+while {$remainder != 0} {
+  set step [expr {$remainder > 0 ? 1 : -1}]
+  set best -1
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set whole [expr {[lindex $targets $chain] + [lindex $block_lengths $chain]}]
+    if {$step < 0 && [lindex $targets $chain] == 0} {
+      continue
+    }
+    if {$best < 0 || ($step > 0 && $whole < $best_whole) || ($step < 0 && $whole > $best_whole)} {
+      set best $chain
+      set best_whole $whole
+    }
+  }
+  lset targets $best [expr {[lindex $targets $best] + $step}]
+  incr remainder [expr {-$step}]
+}
+
+# Cells west to east, one clock after the other
+# Runs of this order are strips of the core that rise from the scan ports on the south
+# edge. A synchroniser pair moves as one unit.
+set units {}
+set paired [dict values $second_stage_of]
+foreach clock $clock_order {
+  set clock_units {}
+  foreach inst [dict get $flops_by_clock $clock] {
+    if {$inst in $paired} {
+      continue
+    }
+    set members [list $inst]
+    if {[dict exists $second_stage_of $inst]} {
+      lappend members [dict get $second_stage_of $inst]
+    }
+    lassign [center [$inst getBBox]] x y
+    lappend clock_units [list $x $y $clock $members]
+  }
+  lappend units {*}[lsort -integer -index 0 $clock_units]
+}
+
+# Strips, one a chain in port order
+set pieces {}
+set position 0
+set carry 0
+foreach target $targets {
+  set piece {}
+  set count 0
+  set want [expr {$target - $carry}]
+  while {$count < $want && $position < [llength $units]} {
+    set unit [lindex $units $position]
+    lappend piece $unit
+    incr count [llength [lindex $unit 3]]
+    incr position
+  }
+  set carry [expr {$count - $want}]
+  lappend pieces $piece
+}
+if {$position != [llength $units]} {
+  error "[expr {[llength $units] - $position}] units left after cutting the chains"
+}
+
+# Order within a strip
+# A snake north along its west half and south along its east half, then 2-opt and
+# single-cell moves with both ends held.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc order_units {units entry exit} {
+  if {[llength $units] < 2} {
+    return $units
+  }
+  set by_x [lsort -integer -index 0 $units]
+  set half [expr {[llength $by_x] / 2}]
+  set path [concat \
+    [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]]
+
+  set points [concat [list $entry] $path [list $exit]]
+  set last [expr {[llength $points] - 2}]
+  for {set k 0} {$k < [llength $points]} {incr k} {
+    set x($k) [lindex $points $k 0]
+    set y($k) [lindex $points $k 1]
+  }
+  set route {}
+  for {set k 0} {$k < [llength $points]} {incr k} {
+    lappend route $k
+  }
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      set a [lindex $route [expr {$i - 1}]]
+      set b [lindex $route $i]
+      set ab [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set c [lindex $route $j]
+        set d [lindex $route [expr {$j + 1}]]
+        set delta [expr {abs($x($a) - $x($c)) + abs($y($a) - $y($c))
+                         + abs($x($b) - $x($d)) + abs($y($b) - $y($d))
+                         - $ab - abs($x($c) - $x($d)) - abs($y($c) - $y($d))}]
+        if {$delta < 0} {
+          set route [lreplace $route $i $j {*}[lreverse [lrange $route $i $j]]]
+          set b [lindex $route $i]
+          set ab [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
+          set improved 1
+        }
+      }
+    }
+
+    # Single-cell moves
+    for {set i 1} {$i <= $last} {incr i} {
+      set p [lindex $route [expr {$i - 1}]]
+      set u [lindex $route $i]
+      set n [lindex $route [expr {$i + 1}]]
+      set gain [expr {abs($x($p) - $x($u)) + abs($y($p) - $y($u)) + abs($x($u) - $x($n)) + abs($y($u) - $y($n))
+                      - abs($x($p) - $x($n)) - abs($y($p) - $y($n))}]
+      set best ""
+      set best_cost $gain
+      for {set j 0} {$j <= $last} {incr j} {
+        if {$j == $i - 1 || $j == $i} {
+          continue
+        }
+        set c [lindex $route $j]
+        set d [lindex $route [expr {$j + 1}]]
+        set cost [expr {abs($x($c) - $x($u)) + abs($y($c) - $y($u)) + abs($x($u) - $x($d)) + abs($y($u) - $y($d))
+                        - abs($x($c) - $x($d)) - abs($y($c) - $y($d))}]
+        if {$cost < $best_cost} {
+          set best $j
+          set best_cost $cost
+        }
+      }
+      if {$best ne ""} {
+        set route [lreplace $route $i $i]
+        set route [linsert $route [expr {$best < $i ? $best + 1 : $best}] $u]
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap k [lrange $route 1 end-1] {lindex $points $k}]
+}
+
+# Lockup latch site
+# Inside the core and below any macro it would overlap; detailed placement legalises it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc latch_site {point width height} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $point x y
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  foreach box $::macro_boxes {
+    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+      set y [expr {max([$core yMin], [$box yMin] - $height)}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc terminal_point {terminal} {
+  return [center [$terminal getBBox]]
+}
+
+# Stitching
+set orphans {}
+proc note_driver {net} {
+  if {$net ne "NULL" && [driver_of $net] ne ""} {
+    lappend ::orphans [[[driver_of $net] getInst] getName]
+  }
+}
+
+proc link {from_net to_iterm} {
+  note_driver [$to_iterm getNet]
+  $to_iterm disconnect
+  $to_iterm connect $from_net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc add_latch {name clock_net point} {
+  set master $::latch_master
+  lassign [latch_site $point [$master getWidth] [$master getHeight]] x y
+  set latch [odb::dbInst_create [ord::get_db_block] $master $name]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect $clock_net
+  set output [new_net ${name}_q]
+  [$latch findITerm Q] connect $output
+  return [list $latch $output]
+}
+
+set clock_nets [dict create]
+foreach clock $scan_clocks {
+  set bterm [$block findBTerm $clock]
+  if {$bterm ne "NULL"} {
+    dict set clock_nets $clock [$bterm getNet]
+  }
+}
+
+set summary {}
+set scan_length 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set source [lindex $sources $chain]
+  set sink [lindex $sinks $chain]
+  set piece [lindex $pieces $chain]
+  if {![llength $piece]} {
+    error "chain $chain has no flops at this level"
+  }
+  set entry [terminal_point $source]
+  set exit [terminal_point $sink]
+
+  # Port to first block link replaced
+  set net [$source getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "scan_in\[$chain\]"]
+    $source connect $net
+  }
+  if {[string match *dbITerm* $sink]} {
+    note_driver [$sink getNet]
+    $sink disconnect
+  }
+
+  set piece_clocks {}
+  foreach clock $clock_order {
+    if {[lsearch -index 2 -exact $piece $clock] >= 0} {
+      lappend piece_clocks $clock
+    }
+  }
+
+  set cells {}
+  set latches 0
+  set point $entry
+  foreach clock $piece_clocks {
+    set clock_units [lsearch -all -inline -index 2 -exact $piece $clock]
+    foreach unit [order_units $clock_units $point $exit] {
+      foreach inst [lindex $unit 3] {
+        link $net [$inst findITerm SI]
+        set this [center [$inst getBBox]]
+        set scan_length [expr {$scan_length + [distance $point $this]}]
+        set point $this
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [new_net "[$inst getName]_scan"]
+        }
+        set net [$output getNet]
+        lappend cells $inst
+      }
+    }
+
+    # Lockup latch on the run's root clock
+    # The segment's last latch stands beside the exit pin, so that the port path starts there.
+    set ends_segment [expr {$clock eq [lindex $piece_clocks end]}]
+    set site [expr {$ends_segment ? $exit : $point}]
+    lassign [add_latch scan_lockup_${chain}_$clock [dict get $clock_nets $clock] $site] latch output
+    link $net [$latch findITerm D]
+    set scan_length [expr {$scan_length + [distance $point [center [$latch getBBox]]]}]
+    set point [center [$latch getBBox]]
+    set net $output
+    incr latches
+  }
+
+  # Exit
+  if {[string match *dbITerm* $sink]} {
+    $sink connect $net
+  } else {
+    set port_net [$sink getNet]
+    if {$port_net eq "NULL"} {
+      $sink connect $net
+    } else {
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend orphans [[$iterm getInst] getName]
+          $iterm disconnect
+        }
+      }
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  set scan_length [expr {$scan_length + [distance $point $exit]}]
+  lappend summary [list $chain [llength $cells] $latches [expr {[llength $cells] % 2}] \
+    [lindex $block_lengths $chain]]
+}
+
+# Sweep of unloaded buffers and ties
+# Candidates are held by name: the handle of a destroyed object is not safe to use.
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set removed 0
+while {[llength $orphans]} {
+  set inst [$block findInst [lindex $orphans 0]]
+  set orphans [lrange $orphans 1 end]
+  if {$inst eq "NULL" || ![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+      incr loaded [load_count $net]
+    } else {
+      lappend inputs $net
+    }
+  }
+  if {$loaded} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $outputs {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net $inputs {
+    if {[load_count $net] == 0} {
+      note_driver $net
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+connect_supply
+
+# Report
+# The top's stitch reads a partition's segment lengths from it.
+set channel [open $report_dir/5_stitch.txt w]
+puts $channel "chains $chains"
+set wholes {}
+foreach entry $summary {
+  lassign $entry chain flops latches inverting through_blocks
+  puts $channel "chain $chain flops $flops latches $latches inverting $inverting through_blocks $through_blocks"
+  lappend wholes [expr {$flops + $through_blocks}]
+}
+set mean [expr {double([tcl::mathop::+ {*}$wholes]) / $chains}]
+set longest [tcl::mathfunc::max {*}$wholes]
+puts $channel [format "flops %d left_off %d" $flop_count [llength $left_off]]
+puts $channel [format "longest %d shortest %d mean %.2f above_mean %.2f%%" $longest \
+  [tcl::mathfunc::min {*}$wholes] $mean [expr {100.0 * ($longest - $mean) / $mean}]]
+puts $channel [format "stitch_length_um %.1f (placement, Manhattan)" [microns $scan_length]]
+puts $channel "buffers_removed $removed"
+close $channel
+puts [exec cat $report_dir/5_stitch.txt]
+
+write_db $build_dir/5_stitch.odb
