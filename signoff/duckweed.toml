@@ -2,10 +2,13 @@
 include = "signoff/duckweed.limits.toml"
 design = "designs/duckweed.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/duckweed/1_synth.v"
-odb = "build/duckweed/final.odb"
-gds = "build/duckweed/final.gds"
+synth = "$build/duckweed/1_synth.v"
+odb = "$build/duckweed/final.odb"
+gds = "$build/duckweed/final.gds"
 
 [[mode]]
 name = "func"
@@ -41,9 +44,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "duckweed_stage"
-lef = "build/duckweed_stage/duckweed_stage.lef"
-gds = "build/duckweed_stage/final.gds"
-lib = { slow = "build/duckweed_stage/duckweed_stage.ss.lib", fast = "build/duckweed_stage/duckweed_stage.ff.lib" }
+lef = "$build/duckweed_stage/duckweed_stage.lef"
+gds = "$build/duckweed_stage/final.gds"
+lib = { slow = "$build/duckweed_stage/duckweed_stage.ss.lib", typical = "$build/duckweed_stage/duckweed_stage.tt.lib", fast = "$build/duckweed_stage/duckweed_stage.ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,10 +2,13 @@
 include = "signoff/duckweed_stage.limits.toml"
 design = "designs/duckweed_stage.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/duckweed_stage/1_synth.v"
-odb = "build/duckweed_stage/final.odb"
-gds = "build/duckweed_stage/final.gds"
+synth = "$build/duckweed_stage/1_synth.v"
+odb = "$build/duckweed_stage/final.odb"
+gds = "$build/duckweed_stage/final.gds"
 
 [[mode]]
 name = "func"
