@@ -190,9 +190,9 @@ proc microns {dbu} {
 }
 
 # Pin slots
-# Pins go on the tracks of two layers of one direction, spread evenly between low and
-# high, at least two tracks apart on a layer, and off the bands where supply straps of
-# that layer run, so that no pin's wire starts under a strap.
+# Pins go on the tracks of layers of one direction, spread evenly between low and high,
+# and off the bands where supply straps of that layer run, so that no pin's wire starts
+# under a strap. Layers are given with their step in tracks, such as {M4 1 M6 2}.
 proc track_positions {layer_name low high} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -207,12 +207,13 @@ proc track_positions {layer_name low high} {
   return $positions
 }
 
+# pdngen's -offset gives the centre line of a pair's first strap, not its edge.
 proc strap_bands {strap low high} {
   set width [dict get $strap -width]
   set spacing [dict get $strap -spacing]
   set pitch [dict get $strap -pitch]
   set bands {}
-  for {set start [expr {$low + [dict get $strap -offset]}]} {$start < $high} {set start [expr {$start + $pitch}]} {
+  for {set start [expr {$low + [dict get $strap -offset] - $width / 2}]} {$start < $high} {set start [expr {$start + $pitch}]} {
     lappend bands [list [expr {$start - $spacing}] [expr {$start + 2 * $width + 2 * $spacing}]]
   }
   return $bands
@@ -220,8 +221,8 @@ proc strap_bands {strap low high} {
 
 proc pin_slots {count layers low high bands} {
   set candidates {}
-  foreach layer $layers {
-    set spacing [expr {2 * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
+  foreach {layer step} $layers {
+    set spacing [expr {$step * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
     set layer_bands [expr {[dict exists $bands $layer] ? [dict get $bands $layer] : {}}]
     set last -1e9
     foreach position [track_positions $layer $low $high] {
@@ -242,9 +243,9 @@ proc pin_slots {count layers low high bands} {
     error "room for [llength $candidates] of $count pins between $low and $high um"
   }
   set slots {}
-  set step [expr {double([llength $candidates]) / $count}]
+  set stride [expr {double([llength $candidates]) / $count}]
   for {set k 0} {$k < $count} {incr k} {
-    lappend slots [lindex $candidates [expr {int(($k + 0.5) * $step)}]]
+    lappend slots [lindex $candidates [expr {int(($k + 0.5) * $stride)}]]
   }
   return $slots
 }

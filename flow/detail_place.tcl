@@ -5,6 +5,12 @@ source [file dirname [info script]]/common.tcl
 open_checkpoint 5_repair
 
 detailed_placement
+
+# Legalisation lengthened a few nets past the slew limit that repair had just met, so
+# they are repaired again and the new buffers and sizes legalised.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/6_dpl_placement.rpt
 check_macros 1.08

@@ -106,9 +106,9 @@ puts [format "Memory row: %d memories, lane channels %.2f um, gaps %.2f um" \
 # West and east pins
 # The vector and the bus enter west and leave east, bit for bit at the same height and
 # on the same layer, so that a stage's outputs face the next stage's inputs across a
-# straight channel. Zones from south to north: the stage's own element group (it enters
-# beside the memory row), the last group (where the sums leave), the other groups in
-# order, then the metadata, then the bus. No group moves more than two zones.
+# straight channel. Zones from the memory row northwards: the stage's own element group
+# (it enters next to the row), the last group (where the sums leave), the other groups
+# in order, then the metadata, then the bus. No group moves more than two zones.
 set group_bits [expr {$lanes * $element_width}]
 set metadata_base [expr {$stages * $group_bits}]
 set phv_width [expr {$metadata_base + [dict get $package METADATA_WIDTH]}]
@@ -153,18 +153,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The pins stand north of the memory row. The macros block M1 to M4, so a pin beside
+# the row sent its net over the macros on M6 alone, which overflowed there. M4 takes
+# every track and M6 every other one, which fits both edges above the row.
+set row_top 0.0
+foreach memory $memories {
+  set row_top [expr {max($row_top, [microns [[$memory getBBox] yMax]])}]
+}
+set pin_low [expr {$row_top + $memory_halo}]
+set edge_margin 2.0
+set pin_high [expr {$die_height - $edge_margin}]
+
 # place_pin moves each pin just inside the die and onto the track; that is expected.
 suppress_message PPL 70
-set edge_margin 2.0
 set pin_length 0.2
-set slots [pin_slots [llength $west_pins] {M4 M6} $edge_margin [expr {$die_height - $edge_margin}] \
+set slots [pin_slots [llength $west_pins] {M4 1 M6 2} $pin_low $pin_high \
   [dict create M6 [strap_bands $strap_m6 $margin [expr {$margin + $core_height}]]]]
+set layer_count [dict create M4 0 M6 0]
 foreach west $west_pins east $east_pins slot $slots {
   lassign $slot layer y
   set width [microns [[$tech findLayer $layer] getWidth]]
   place_pin -pin_name $west -layer $layer -location [list 0 $y] -pin_size [list $pin_length $width] -force_to_die_boundary
   place_pin -pin_name $east -layer $layer -location [list $die_width $y] -pin_size [list $pin_length $width] -force_to_die_boundary
+  dict incr layer_count $layer
 }
+puts [format "Edge pins: %d a side from %.3f to %.3f um, %d on M4 and %d on M6" \
+  [llength $slots] [lindex $slots 0 1] [lindex $slots end 1] [dict get $layer_count M4] [dict get $layer_count M6]]
 
 # South pins
 # Configuration and test pins on M5, in the gaps and lane channels of the memory row

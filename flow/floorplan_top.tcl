@@ -55,32 +55,131 @@ puts "Stage order: [lmap stage $chain {$stage getName}]"
 
 # Outline
 # West to east: the ingress region, the stages with channels between them, the output
-# region. The ingress region is as wide as its north edge needs for the recirculated
-# vector's pins at 45% of the M5 and M7 tracks, which leaves room for the M7 straps
-# and two tracks between pins on one layer. A south channel under the stages carries
-# the scan, MBIST and reset wiring to their south pins.
+# region. A south channel under the stages carries the scan, MBIST and reset wiring to
+# their south pins.
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
 set stage_master [[lindex $chain 0] getMaster]
 set stage_width [microns [$stage_master getWidth]]
 set stage_height [microns [$stage_master getHeight]]
+set channel [expr {$site_width * round(6.0 / $site_width)}]
+set south_channel [expr {$row_height * round(15.0 / $row_height)}]
+# place_macro moves a block by up to a track pitch to put its pins on tracks, so the
+# core leaves a little room above the stages.
+set north_gap 1.08
+set core_height [expr {$south_channel + $stage_height + $north_gap}]
+
+# Cell area by region
+# The output region holds the registers and inverters that drive the east ports, and
+# the ingress region every other cell of the top. Flops count as their scan twins, and
+# each signal port gets the buffer that repair puts beside it. Global placement
+# targets ten points above the regions' utilisation (PLACE_DENSITY in flow.mk).
+set region_utilisation 0.5
+set macro_halo 1.08
+set port_buffer_area [expr {[microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * $row_height}]
+proc placed_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] -> edge suffix]} {
+    set master [[ord::get_db] findMaster SDF$edge$suffix]
+  }
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set east_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(out|pt_out)_(valid|data\[[0-9]+\])$} [$bterm getName]]} {
+    lappend east_ports $bterm
+  }
+}
+set output_cells [dict create]
+foreach bterm $east_ports {
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $output_cells [$inst getName]]} {
+        continue
+      }
+      dict set output_cells [$inst getName] $inst
+      if {![[$inst getMaster] isSequential]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set output_area [expr {[llength $east_ports] * $port_buffer_area}]
+foreach inst [dict values $output_cells] {
+  set output_area [expr {$output_area + [placed_area $inst]}]
+}
+
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND CLOCK}} {
+    incr signal_ports
+  }
+}
+set ingress_area [expr {($signal_ports - [llength $east_ports]) * $port_buffer_area}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $output_cells [$inst getName]]} {
+    set ingress_area [expr {$ingress_area + [placed_area $inst]}]
+  }
+}
+
+# Output region
+# Its cells gather beside the last stage's east pins, so its width comes from their
+# area at the region utilisation over the height of those pins.
+set east_low 1e9
+set east_high -1e9
+foreach mterm [$stage_master getMTerms] {
+  if {[regexp {^(vec|bus)_out_} [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set east_low [expr {min($east_low, [microns [$box yMin]])}]
+    set east_high [expr {max($east_high, [microns [$box yMax]])}]
+  }
+}
+set output_width [expr {$site_width * ceil(($macro_halo + \
+  $output_area / ($region_utilisation * ($east_high - $east_low))) / $site_width)}]
+
+# Ingress region
+# Its cells and the bitmap and job memories at the region utilisation over the core's
+# height, but at least as wide as its north edge needs for the recirculated vector's
+# pins at 45% of the M5 and M7 tracks, which leaves room for the M7 straps and two
+# tracks between pins on one layer. The memories stand in a column 4.32 um from the
+# west edge, whose strip is left to the fresh vector's pin wires.
+set memory_offset 4.32
+set memory_area 0.0
+set column_height 0.0
+foreach master {fakeram7_64x28 fakeregfile_64x64} {
+  foreach memory [instances_of $master] {
+    set width [expr {[microns [[$memory getMaster] getWidth]] + 2 * $macro_halo}]
+    set height [expr {[microns [[$memory getMaster] getHeight]] + 2 * $macro_halo}]
+    set memory_area [expr {$memory_area + $width * $height}]
+    set column_height [expr {$column_height + $height}]
+  }
+}
+set memory_area [expr {$memory_area + $memory_offset * $column_height}]
+set area_width [expr {$macro_halo + ($ingress_area / $region_utilisation + $memory_area) / $core_height}]
 
 set recirc_pins [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] recirc_*]
 set tracks_per_micron 0.0
 foreach layer_name {M5 M7} {
   set tracks_per_micron [expr {$tracks_per_micron + 1.0 / [microns [[$tech findLayer $layer_name] getPitch]]}]
 }
-set ingress_width [expr {$site_width * ceil([llength $recirc_pins] / (0.45 * $tracks_per_micron) / $site_width)}]
-set channel [expr {$site_width * round(6.0 / $site_width)}]
-set output_width [expr {$site_width * round(8.0 / $site_width)}]
-set south_channel [expr {$row_height * round(15.0 / $row_height)}]
+set pin_width [expr {[llength $recirc_pins] / (0.45 * $tracks_per_micron)}]
+set ingress_width [expr {$site_width * ceil(max($area_width, $pin_width) / $site_width)}]
+
+puts [format "Output region: %d cells and %d port buffers, %.1f um2, %.3f um wide beside east pins over %.2f um" \
+  [dict size $output_cells] [llength $east_ports] $output_area $output_width [expr {$east_high - $east_low}]]
+puts [format "Ingress region: %.1f um2 of cells and port buffers, %.1f um2 of memories; %.2f um for the area, %.2f um for the north pins" \
+  $ingress_area $memory_area $area_width $pin_width]
 
 set core_width [expr {$ingress_width + $stages * $stage_width + ($stages - 1) * $channel + $output_width}]
-# place_macro moves a block by up to a track pitch to put its pins on tracks, so the
-# core leaves a little room above the stages.
-set north_gap 1.08
-set core_height [expr {$south_channel + $stage_height + $north_gap}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -115,22 +214,20 @@ puts "Channels between stages: $channels um"
 
 # Memories
 # The job table below the bitmap memory at the west end of the ingress region, both
-# mirrored so that their pin edges face east, into the logic of edges 1 to 3. The gap
-# to the west edge is left to the fresh vector's pin wires.
-set memory_halo 1.08
-set memory_x [expr {$margin + 4.32}]
+# mirrored so that their pin edges face east, into the logic of edges 1 to 3.
+set memory_x [expr {$margin + $memory_offset}]
 set y $margin
 foreach master {fakeram7_64x28 fakeregfile_64x64} {
   foreach memory [instances_of $master] {
     place_macro -macro_name [$memory getName] -location [list $memory_x $y] -orientation MY
     $memory setPlacementStatus FIRM
-    set y [expr {$y + [microns [[$memory getMaster] getHeight]] + 2 * $memory_halo}]
+    set y [expr {$y + [microns [[$memory getMaster] getHeight]] + 2 * $macro_halo}]
   }
 }
 
 set strap_reach [expr {[dict get $strap_m5 -pitch] + [dict get $strap_m5 -width] + [dict get $strap_m5 -spacing]}]
-cut_rows -halo_width_x $memory_halo -halo_width_y $memory_halo -row_min_width $strap_reach
-check_macros $memory_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $strap_reach
+check_macros $macro_halo
 
 # West and east pins
 # Each faces the stage pin that it feeds or that drives it, at the same height and on
@@ -205,7 +302,7 @@ if {[llength $north_order] != [llength $recirc_pins]} {
 
 set north_low [expr {$margin + 1.0}]
 set north_high [expr {$margin + $ingress_width - 1.0}]
-set slots [pin_slots [llength $north_order] {M5 M7} $north_low $north_high \
+set slots [pin_slots [llength $north_order] {M5 2 M7 2} $north_low $north_high \
   [dict create M7 [strap_bands $strap_m7 $margin [expr {$margin + $core_width}]]]]
 foreach name $north_order slot $slots {
   lassign $slot layer x
@@ -245,7 +342,7 @@ foreach {names low high} [list \
   if {![llength $names]} {
     continue
   }
-  foreach name $names slot [pin_slots [llength $names] {M5} $low $high $m5_bands] {
+  foreach name $names slot [pin_slots [llength $names] {M5 2} $low $high $m5_bands] {
     lassign $slot layer x
     set width [microns [[$tech findLayer $layer] getWidth]]
     place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list $width $pin_length] -force_to_die_boundary

@@ -20,21 +20,27 @@ SDC_FILE := $(SDC_$(LEVEL))
 CLOCK_PERIOD_PS ?= 941
 ABC_SCRIPT ?= $(FLOW_DIR)/abc_delay.script
 
+# The top's regions are sized at 50% utilisation, and it places ten points above that.
+# The stage places ten points above its cells' share of the rows.
 ifeq ($(LEVEL),duckweed)
 ROLE := top
 BLOCKS := duckweed_stage
 TOP_ROUTING_LAYER := M7
+PLACE_DENSITY := 0.60
 else ifeq ($(LEVEL),duckweed_stage)
 ROLE := stage
 BLOCKS :=
 TOP_ROUTING_LAYER := M6
+PLACE_DENSITY :=
 else
 $(error LEVEL must be duckweed_stage or duckweed)
 endif
 
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/$(block),.lef .ss.lib .ff.lib))
+# A block's abstract and its timing views at SS, FF and TT (the last for sign-off only)
+VIEW_SUFFIXES := .lef .ss.lib .ff.lib .tt.lib
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/$(block),$(VIEW_SUFFIXES)))
 
-export LEVEL THREADS RTL_FILES PACKAGE_FILE SDC_FILE CLOCK_PERIOD_PS ABC_SCRIPT BLOCKS TOP_ROUTING_LAYER
+export LEVEL THREADS RTL_FILES PACKAGE_FILE SDC_FILE CLOCK_PERIOD_PS ABC_SCRIPT BLOCKS TOP_ROUTING_LAYER PLACE_DENSITY
 export BUILD_DIR := $(OUT)
 export OUT_DIR := $(OUT)
 export BLACKBOX_MODULES := $(BLOCKS)
@@ -62,7 +68,7 @@ repair: $(OUT)/5_repair.odb
 dpl place: $(OUT)/6_dpl.odb
 congestion: $(OUT)/reports/congestion.rpt
 image: $(OUT)/reports/6_dpl.png
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).ss.lib $(OUT)/$(LEVEL).ff.lib
+abstract: $(addprefix $(OUT)/$(LEVEL),$(VIEW_SUFFIXES))
 
 # Synthesis reads every RTL file, and the netlist is replaced only when it changes, so
 # that an edit to the top's RTL does not rerun the stage's layout.
@@ -112,16 +118,19 @@ $(OUT)/$(LEVEL).ss.lib: $(OUT)/6_dpl.odb $(FLOW_DIR)/abstract.tcl
 $(OUT)/$(LEVEL).ff.lib: $(OUT)/6_dpl.odb $(FLOW_DIR)/abstract.tcl
 	$(call run_step,abstract_ff,env VIEW=liberty CORNERS=FF $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
 
+$(OUT)/$(LEVEL).tt.lib: $(OUT)/6_dpl.odb $(FLOW_DIR)/abstract.tcl
+	$(call run_step,abstract_tt,env VIEW=liberty CORNERS=TT $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
+
 # A hardened block's views come from its own run
 define block_views
-$(addprefix $(BUILD_ROOT)/$(1)/$(1),.lef .ss.lib .ff.lib) &: FORCE
+$(addprefix $(BUILD_ROOT)/$(1)/$(1),$(VIEW_SUFFIXES)) &: FORCE
 	$$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=$(1) abstract
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 FORCE:
 
 times:
-	@for step in 1_synth 2_floorplan 3_pdn 4_scan 5_gpl 5_repair 6_dpl congestion image_def image abstract_lef abstract_ss abstract_ff; do \
+	@for step in 1_synth 2_floorplan 3_pdn 4_scan 5_gpl 5_repair 6_dpl congestion image_def image abstract_lef abstract_ss abstract_ff abstract_tt; do \
 	  test -f $(OUT)/logs/$$step.time && printf "%-14s %8s s\n" $$step "$$(tail -n 1 $(OUT)/logs/$$step.time)"; \
 	done; true
 

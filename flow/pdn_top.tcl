@@ -13,11 +13,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # V6 cuts stand 78 nm apart: pdngen's default pitch breaks the deck's V6 spacing.
 set v6_cut_pitch {0.078 0.078}
 
+# The M6 straps continue the stages' own M6 straps. place_macro moves a stage by up to
+# a track pitch, and straps off the stages' pitch then crossed the heights of their M6
+# signal pins in the channels and in the output region.
+set block [ord::get_db_block]
+set stage [lindex [instances_of duckweed_stage] 0]
+set first_strap 1e9
+foreach net {VDD VSS} {
+  foreach mpin [[[$stage getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        set first_strap [expr {min($first_strap, [microns [expr {[$box yMin] + [$box yMax]}]] / 2)}]
+      }
+    }
+  }
+}
+set pitch [dict get $strap_m6 -pitch]
+set offset [expr {fmod([microns [lindex [$stage getLocation] 1]] + $first_strap - [microns [[$block getCoreArea] yMin]], $pitch)}]
+set top_strap_m6 [dict replace $strap_m6 -offset [format %.3f $offset]]
+puts [format "M6 straps at offset %.3f um, in line with the stages'" $offset]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 {*}$strap_m5
-add_pdn_stripe -grid top -layer M6 {*}$strap_m6
+add_pdn_stripe -grid top -layer M6 {*}$top_strap_m6
 add_pdn_stripe -grid top -layer M7 {*}$strap_m7 -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -13,7 +13,7 @@ foreach tag $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Corners: SS (0.63 V, 100 C) for setup, FF for hold
+# Corners: SS (0.63 V, 100 C) for setup, FF for hold, TT for a block's typical view
 proc cell_liberty_files {corner} {
   set files {}
   foreach vt $::vt_names {
