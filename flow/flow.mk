@@ -57,13 +57,14 @@ endef
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan gpl repair dpl place congestion image abstract times clean
+.PHONY: synth floorplan pdn scan gpl stitch repair dpl place congestion image abstract times clean
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 scan: $(OUT)/4_scan.odb
 gpl: $(OUT)/5_gpl.odb
+stitch: $(OUT)/5_stitch.odb
 repair: $(OUT)/5_repair.odb
 dpl place: $(OUT)/6_dpl.odb
 congestion: $(OUT)/reports/congestion.rpt
@@ -93,7 +94,11 @@ $(OUT)/4_scan.odb: $(OUT)/3_pdn.odb $(FLOW_DIR)/scan.tcl
 $(OUT)/5_gpl.odb: $(OUT)/4_scan.odb $(FLOW_DIR)/global_place.tcl
 	$(call run_step,5_gpl,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
-$(OUT)/5_repair.odb: $(OUT)/5_gpl.odb $(FLOW_DIR)/repair.tcl
+# Chains are ordered by placement, so they are stitched after global placement
+$(OUT)/5_stitch.odb: $(OUT)/5_gpl.odb $(FLOW_DIR)/scan_stitch.tcl $(BLOCK_VIEWS)
+	$(call run_step,5_stitch,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
+
+$(OUT)/5_repair.odb: $(OUT)/5_stitch.odb $(FLOW_DIR)/repair.tcl
 	$(call run_step,5_repair,$(OPENROAD) $(FLOW_DIR)/repair.tcl)
 
 $(OUT)/6_dpl.odb: $(OUT)/5_repair.odb $(FLOW_DIR)/detail_place.tcl
@@ -130,7 +135,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 FORCE:
 
 times:
-	@for step in 1_synth 2_floorplan 3_pdn 4_scan 5_gpl 5_repair 6_dpl congestion image_def image abstract_lef abstract_ss abstract_ff abstract_tt; do \
+	@for step in 1_synth 2_floorplan 3_pdn 4_scan 5_gpl 5_stitch 5_repair 6_dpl congestion image_def image abstract_lef abstract_ss abstract_ff abstract_tt; do \
 	  test -f $(OUT)/logs/$$step.time && printf "%-14s %8s s\n" $$step "$$(tail -n 1 $(OUT)/logs/$$step.time)"; \
 	done; true
 

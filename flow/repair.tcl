@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_checkpoint 5_gpl
+open_checkpoint 5_stitch
 estimate_parasitics -placement
 
 # Test controls
