@@ -20,7 +20,7 @@ view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 view.zoom_fit()
 outline = view.active_cellview().cell.dbbox()
-width = 1600
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
 view.save_image(os.environ["PICTURE"], width, int(width * outline.height() / outline.width()))
 if not os.path.exists(os.environ["PICTURE"]):
     raise SystemExit("no picture written")
