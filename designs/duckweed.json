@@ -68,7 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=rules",
+      "+test=table",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=crossing",
+      "+test=mbist",
+      "+test=mbist +stuck_instance=u_stage2.gen_lane_pair[1] +stuck_bit=5 +stuck_value=1",
+      "+test=tap",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
