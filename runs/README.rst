@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing here is at SS with
+ideal clocks, scan flops, 5% OCV and the uncertainties in, read at placement (``pl``) or
+on the global routes (``gr``). Hold is at FF. DRC is not counted before detailed routing.
+
+.. csv-table::
+   :header: "Run", "Level, stage", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Cells", "Area (um2)"
+
+   "lanes", "both, synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "94,266", "n/a"
+   "stage_pin_band, before", "stage, gr", "n/a", "n/a", "+13.4", "13,041", "n/a", "22,127", "not recorded"
+   "stage_pin_band", "stage, gr", "n/a", "n/a", "+11.6", "0", "n/a", "22,034", "not recorded"
+   "stage_pin_escape", "stage, pl / gr", "+128 / +75", "0", "+9.8", "0", "n/a", "22,044", "3,215"
+   "top_regions", "top, pl / gr", "+18 / -70", "-447", "+9.9", "0", "n/a", "28,431", "4,902"
+   "top_counter_events", "top, pl / gr", "+5.8 / -26.6", "-1,557", "+9.7", "0", "n/a", "28,342", "4,912"
+
+Areas are standard-cell area without the macros. The lanes run counts all five
+synthesised netlists (four stages and the top's own). After the scan stitch (commit
+f31a4a2) the placed stage reads +38.6 ps of setup and +9.5 ps of hold with 22,075 cells;
+its global-route timing was not measured again.
