@@ -26,7 +26,7 @@ check() {
 }
 
 # Sign-off on the sources
-check top_function signoff run signoff/duckweed.toml -j "$threads" -D build="$out" --only lock,design,bench,mutants --out "$out/signoff_top"
+check top_function signoff run signoff/duckweed.toml -j "$threads" -D build="$out" --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 check stage_function signoff run signoff/duckweed_stage.toml -j "$threads" -D build="$out" --only lock,design --out "$out/signoff_stage"
 
 # Stage through placement and its abstract, then its constraints, taps and floorplan
