@@ -118,7 +118,8 @@ Cases of the second reading
      - High
      - The march runs with seven backgrounds, solid and alternating groups of 1, 2, 4, 8,
        16 and 32 bits, so every pair of bits in a word differs in some pass.
-     - ``test=mbist`` (passing run and a planted stuck bit)
+     - ``test=mbist`` (passing run and a planted stuck bit). The memory models can plant
+       a stuck bit but no short between bits, so no run shows a short being found.
    * - N4
      - The functional logic around the memories is observed neither by scan nor by MBIST,
        so a stuck address bit in a collar mux passes production test.
@@ -126,7 +127,8 @@ Cases of the second reading
      - In test mode each wrapper holds its macro's enables low and drives its read data
        from an observation register that captures an XOR fold of the macro's inputs.
      - Scan shift simulation on the final netlist (planned with the first full layout
-       run). The observation path has no directed bench run yet.
+       run). The observation path has no directed bench run yet, and a mutant on its
+       test-mode select survives the bench.
    * - N5
      - Capturing on clk_core and clk_fabric together relies on a few picoseconds of skew
        between two tester channels.

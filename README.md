@@ -64,7 +64,7 @@ The test command is:
 
     make ci
 
-It runs `signoff run` with `--only lock,design,bench,mutants` on the top and
+It runs `signoff run` with `--only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design` on the stage, the stage's flow through placement with its
 floorplan and scan checks, and `signoff run --early` on both levels, all in `build/ci/`.
 A level is built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage place` (or
@@ -75,4 +75,9 @@ A level is built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage place` 
 Every miss that a check reports stands in `signoff/pending` with its figure. The main
 ones are the cell count over the plan (runs/lanes.rst), the layout groups of sign-off
 that need a routed database, and the test-mode observation path of the memory wrappers,
-which no bench run exercises yet.
+which no bench run exercises yet. The benches reach 100% of lines and branches and catch
+26 of 30 drawn mutants. Of the four survivors, three cannot change an output as far as
+we can show (a forwarding select for a first contribution right behind a pass on the same
+word, a clock gate's test enable, and a lane-valid compare of lane 11 whose changed bit
+cannot cross its threshold), and one lies on the test-mode observation path. The RTL is
+not frozen yet.
