@@ -427,6 +427,12 @@ The pin order places each group of ``LANES`` elements in a horizontal zone. At `
 0, from zone 3 to zone 2 and from zone 1 to zone 3, so none moves more than two zones. The
 metadata, the valid bits and the bus fill the edge north of the zones.
 
+The first global route showed that the pins must stand only on the part of the edge north
+of the memory row. Beside the row the macros block M1 to M4, so a pin there has only M6
+over the memories to reach its logic, and 13,041 overflow resulted. On the 68 um of edge
+north of the row the 1,634 pins take every M4 track and every other M6 track, off the
+supply straps (runs/stage_pin_band.rst).
+
 Top level
 ~~~~~~~~~
 
@@ -461,6 +467,11 @@ this channel, 110 + 15 = 125 um, with a margin at the north and south edges, abo
 The die is therefore about 380 by 130 um. The fresh vector and the bus enter on the west
 edge, the output and the bus leave on the east edge, and the AHB-Lite, TAP, scan, clock
 and reset pins are on the south edge.
+
+The first placement of the top sized both regions from their cell area at 50%
+utilisation: the ingress region came out at 74.5 um and the output region at 18.1 um,
+since 8 um could not hold the output flops with their 1,703 port buffers. The die is then
+394 by 124 um (runs/top_regions.rst).
 
 Macros are placed by scripts that find them by query and derive positions from the
 rules above. Nothing is placed by coordinates copied from a run.
