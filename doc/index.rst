@@ -12,5 +12,7 @@ ASAP7 as a top level with four identical hardened stage partitions. Its document
 * `Constraints <constraints.html>`_: the timing constraints by mode and their reasons.
 * `Design review <design_review.html>`_: the findings of the review of the plan, their
   fixes and the runs that cover them.
+* `Project checks <checks.html>`_: the scripts that check what the sign-off command
+  leaves out.
 
 Measured results are recorded in runs/.

@@ -19,3 +19,15 @@ Areas are standard-cell area without the macros. The lanes run counts all five
 synthesised netlists (four stages and the top's own). After the scan stitch (commit
 f31a4a2) the placed stage reads +38.6 ps of setup and +9.5 ps of hold with 22,075 cells;
 its global-route timing was not measured again.
+
+Flat timing of the placed views
+-------------------------------
+
+``scripts/flat_timing.tcl`` on the placed netlists of both levels (commit f31a4a2), with
+parasitics estimated from placement, found the tap mode failing setup at SS by 359.9 ps.
+The path runs from the TAP's ``test_mode`` register to ``u_stage3`` with 347 ps of wire in
+one unbuffered hop, which only flat timing sees, because the stage's own constraints hold
+``test_mode`` constant. Without parasitics, hold at FF misses by 3.8 ps from a sum
+register into its memory's ``wdata_in`` in every mode, and passes (+9.5 ps) once the
+estimated parasitics are read. Both are for the layout work that follows: the first needs
+the net buffered across the south channel, the second the hold repair after the tree.

@@ -1,0 +1,199 @@
+Project checks
+==============
+
+The sign-off command judges most of the design, but it leaves out a few points that we
+check with scripts of our own: the reset behaviour of the netlists in a four-state
+simulation, the timing of the top with the stages flattened in, the slew along the clock
+trees, and the share of SLVT cells. Earlier scripts check the floorplan and the scan
+chains. Each script runs from the repository's root, prints one figure or a short table,
+ends with ``pass`` or with ``FAIL`` lines, and exits with status 1 when it fails or cannot
+run: a missing tool or file, a line it cannot read, or a time-out.
+
+=================================  =========================================  ==================================
+Script                             What it checks                             Figure
+=================================  =========================================  ==================================
+``scripts/reset_sim.py``           No control output is unknown after resets  Control outputs checked, and the
+                                   of minimum length                          samples of each that are unknown
+``scripts/flat_timing.tcl``        Setup and hold of the top with the four    WNS and TNS, setup and hold, per
+                                   stages' own netlists linked in             mode and corner
+``scripts/clock_slew.tcl``         Slew at every clock tree pin against the   Worst slew by kind of pin, pins
+                                   SDC's and the Liberty's limit              over their limit, the limit used
+``scripts/count_cells.tcl``        SLVT cells at most 35% of all cells        SLVT share by level and in total
+``scripts/check_floorplan.tcl``    Outline, memories, stage row and pins      Misses of the floorplan rules
+                                   against the floorplan rules
+``scripts/check_scan.tcl``         Chains traced from the database: count,    Chains, flops, longest chain and
+                                   balance, coverage, lockup latches,         its excess over the mean, lockup
+                                   scan enable                                latches
+``scripts/scan_wirelength.tcl``    Wire spent on scan stitching               Share of the level's wirelength,
+                                                                              limit 5%
+``tests/scan/shift.py``            Every chain of a netlist shifts a pattern  Chains that deliver the pattern at
+                                   at the length and inversion of its map     their length and inversion
+=================================  =========================================  ==================================
+
+Running them
+------------
+
+The first four run on the final views of both levels, ``final.v``, ``final.spef`` and
+``final.odb`` under ``build/duckweed/`` and ``build/duckweed_stage/``. Until those exist
+we run them on the placed views, ``6_dpl.v`` and ``6_dpl.odb``, without SPEF, and the
+timing scripts then say so in their output. The Tcl scripts take their inputs from
+environment variables, so the same commands serve both.
+
+=================  =====================================================================
+Variable           Meaning
+=================  =====================================================================
+``TOP_NETLIST``    Netlist of ``duckweed``; the four stage instances stay unresolved in it
+``STAGE_NETLIST``  Netlist of ``duckweed_stage``, linked into ``u_stage0`` to ``u_stage3``
+``TOP_SPEF``       Parasitics of the top's own nets
+``STAGE_SPEF``     Parasitics of the stage, read once for each of the four instances
+``MODE``           func, shift, capture, mbist or tap
+``CORNER``         SS or FF; each session holds one corner alone
+``SDC_FILE``       Default ``sdc/duckweed.MODE.sdc``
+``CLOCKS``         ``propagated`` (the default with SPEF) or ``ideal`` (without)
+``LEVEL``          ``duckweed`` (default), or ``duckweed_stage`` for the stage alone
+``WORK_DIR``       Folder for reports and the shift mode's Liberty copy
+=================  =====================================================================
+
+A session of the top, for example::
+
+    env TOP_NETLIST=build/duckweed/final.v STAGE_NETLIST=build/duckweed_stage/final.v \
+      TOP_SPEF=build/duckweed/final.spef STAGE_SPEF=build/duckweed_stage/final.spef \
+      MODE=func CORNER=SS WORK_DIR=build/checks2/flat_timing \
+      sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
+
+``make signoff`` runs the reset simulation of both levels, then ``flat_timing.tcl`` and
+``clock_slew.tcl`` for the five modes at SS and FF, then ``count_cells.tcl``, and fails if
+any of them fails.
+
+Reset simulation
+----------------
+
+``scripts/reset_sim.py --level LEVEL --netlist NETLIST [--stage-netlist NETLIST] --work
+DIR`` builds a bench of ``tests/reset/`` with Icarus Verilog, on the netlist, the ASAP7
+cell models where the platform keeps them and the memory models in ``sim/``. The platform
+models only the RVT cells, so the script writes renamed copies of them for the LVT and
+SLVT cells into the work folder. A cell without a model stops the run.
+
+Each bench asserts the resets at power-up and releases each after its minimum length in
+the Duckweed-INA interface specification (section Resets): 8 clk_core cycles for
+rst_core_n, 4 clk_fabric cycles for rst_fabric_n and one tck cycle for trst_n. The
+stage's rst_n follows the top's synchronised core reset, so it is held for 8 cycles too.
+Other inputs are idle and known, except the pass-through bus valid, which is left unknown
+until the core reset ends, since that bus has no reset. From each release the bench
+samples every control output at the falling edge of its clock (TDO at the rising edge of
+tck) and counts the samples that are not 0 or 1. The top's window is 150 clk_core cycles,
+past the initialisation, and the stage's is 40.
+
+=========  ================================================================================
+Level      Control outputs
+=========  ================================================================================
+Top        fresh_ready, recirc_ready, out_valid, ahb_hreadyout, ahb_hresp, tdo, and
+           pt_out_valid from five cycles after pt_in_valid is known
+Stage      vec_out_valid, mbist_fail[3:0], and bus_out_valid from one cycle after
+           bus_in_valid is known
+=========  ================================================================================
+
+``scan_out`` is left out, since the chains serve test only. The cells have no delays, so
+on a netlist with a clock tree a flop behind a deeper branch can see its data change in
+the same time step. That can move a value by a cycle, but it cannot make a known value
+unknown, which is all that the bench judges.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one mode and one corner a session. It reads
+the corner's Liberty of the cells and memories, the top's netlist and the stage's, and
+links the top. It stops if the top does not hold exactly ``u_stage0`` to ``u_stage3``, if
+a stage instance is empty, or if a cell other than a tap or filler has no timing view.
+The top's SPEF is read as it is and the stage's once under each instance with ``-path``,
+and every net that has a load must then carry parasitics. Any warning while the Liberty,
+the SPEF or the SDC is read fails the session, and so does any finding of
+``check_setup``, since an unconstrained endpoint would hide its paths from the slack.
+
+The parasitics are read before the SDC, because the SDC measures the mean clock arrival
+for its port budgets, and only once: a second read under ``-path`` adds to the first
+instead of replacing it. On the placed views with parasitics estimated from placement,
+reading them after the SDC gave the same slacks.
+
+In shift, the case analysis holds each clock gate's test enable high, and OpenSTA then
+takes the ICG's conditional falling arc alone, so no rising edge passes the gate. The
+script therefore reads a copy of the sequential Liberty without the ICG cells'
+conditional arcs in that mode, as the Duckweed-INA timing constraints (section Timer
+limits) require. Without it, 42,904 endpoints of the placed top are unconstrained in
+shift; with it, none.
+
+The script prints setup and hold WNS and TNS, writes the five worst paths of each and the
+``check_setup`` report to ``WORK_DIR``, and fails on a negative slack.
+
+Clock tree slew
+---------------
+
+``scripts/clock_slew.tcl`` loads a session as ``flat_timing.tcl`` does, propagates every
+clock and reads the slew at every pin of the clock networks: buffer and inverter pins,
+clock gates, muxes and other cells on the tree, register clock pins and the memories'
+clock pins. Each pin is held to the tightest of the SDC's ``set_max_transition`` on the
+design, the SDC's ``set_max_transition -clock_path`` of the clocks that reach it, and the
+Liberty's ``max_transition`` of the pin, or ``default_max_transition`` of its library for
+an output. The script prints which of these limits it used and at how many pins.
+
+We read the limits ourselves because the installed OpenSTA applies the ``-data_path``
+limit at a propagated clock pin and skips ideal ones, so its ``report_check_types`` never
+checks a ``-clock_path`` limit. The SDC limits are read back through ``write_sdc``, and
+any ``set_max_transition`` line that the script does not understand stops it.
+
+None of our SDCs sets ``set_max_transition``, so today every limit comes from the ASAP7
+Liberty: 320 ps on cell inputs and as the libraries' default on outputs. The memories'
+Liberty sets no limit on their clock pins, and the script lists those pins as having
+none.
+
+SLVT share
+----------
+
+``scripts/count_cells.tcl`` counts the cells of each level's database, leaving out
+memories, blocks, taps and fill, and multiplies the stage by its four copies. It prints
+the SLVT share of each level and of the design, and fails when the design's share is
+above 35%. The final run points ``STAGE_DATABASE`` and ``TOP_DATABASE`` at the levels'
+``final.odb``, from which the final netlists are written.
+
+Floorplan and scan
+------------------
+
+``scripts/check_floorplan.tcl`` (``DATABASE``, and ``FLOORPLAN_DATABASE`` for the stage's
+utilisation) checks the rules of the Physical flow (sections Stage floorplan and Top
+floorplan): at the stage, 52% utilisation at the floorplan, a core 1.5 times as tall as
+wide, the memories' row and pairs, and the west and east pins in the same order on M4 and
+M6; at the top, the stages in one row in index order with channels of at most 12 um, each
+pin on its edge, and routing up to M7.
+
+``scripts/check_scan.tcl`` (``SCAN_DB``, and at the top ``SCAN_BLOCK_MAPS``) traces the
+32 chains and checks their count, their balance within 5% of the mean, that every
+clk_core and clk_fabric flop is on a chain, the lockup latches at clock changes and stage
+exits, and that every scan enable comes from ``scan_en``.
+``scripts/scan_wirelength.tcl`` (``SCAN_DB``, and at the top ``SCAN_BLOCK_DBS``) gives
+the stitching wire as a share of the level's wirelength, routed or estimated from
+placement, and fails at 5%.
+
+``tests/scan/shift.py --netlist NETLIST --chain-map MAP --work DIR`` shifts a pattern
+through every chain of a netlist in Verilator and checks that each chain delivers it at
+the length and inversion of the chain map, which ``scripts/chain_map.tcl`` writes from the
+database (``SCAN_DB``, ``SCAN_MAP``).
+
+How the checks were shown to fail
+---------------------------------
+
+Each new script was run on a bad input in a build folder, with these results.
+
+===================  ==========================================================  ============================
+Script               Bad input                                                   Result
+===================  ==========================================================  ============================
+reset_sim.py         Stage netlist with 1'bx on the D pin of the south-edge      mbist_fail[3:0] unknown,
+                     reset register                                              exit 1
+reset_sim.py         Top netlist with 1'bx on the D pin of the core reset        fresh_ready, recirc_ready
+                     synchroniser's first flop                                   and out_valid unknown, exit 1
+flat_timing.tcl      Copy of the func SDC with the clk_core period halved        Setup WNS -358.8 ps at SS,
+                                                                                 exit 1
+clock_slew.tcl       Stage's func SDC with ``set_max_transition -clock_path      397 pins over, exit 1
+                     25`` on clk_core, on the stage's clock tree
+flat_timing.tcl      Stage SPEF that does not match the stage netlist            Stops on the SPEF's
+                                                                                 warnings, exit 1
+===================  ==========================================================  ============================
