@@ -1,0 +1,135 @@
+# Clock tree, then timing repair against it
+
+source [file dirname [info script]]/route_common.tcl
+
+open_checkpoint 6_dpl
+set block [ord::get_db_block]
+set_clock_wire_rc
+estimate_parasitics -placement
+
+# Memory clock pins
+# The tree builder puts memories on a macro tree of their own, which clocked them well
+# before the registers. Their clock pins leave the tree here and go on the nearest leaf
+# of their own clock's register tree once it is built.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memory_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength [get_property $pin clocks]]} {
+      lappend memory_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Memory clock pins off the tree: [llength $memory_clock_pins]"
+
+# Tree
+# BUFx12 throughout keeps the clock pins' slew well inside the 60 ps limit at TT. The
+# root nets' double spacing is left off: where global routing overflowed, it took the
+# rule off one net at a time and ran all its iterations again. The tree builder's
+# dummy loads have no physical master here (CTS-0118).
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Memory clock pins onto the register tree
+# Each memory clock pin (25 fF, some fifteen flops' worth) gets a leaf buffer of its own,
+# fed by the net that feeds the nearest leaf of the memory's own clock, so that the pin
+# sits at the registers' depth. A leaf belongs to that clock if its net traces back
+# through tree buffers to the net the memory was on.
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc root_nets {net} {
+  set nets [list [$net getName]]
+  while 1 {
+    set driver [driver_of_net $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $nets
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend nets [$net getName]
+  }
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaves [list $net [root_nets $net] [center [[driver_of_net $net] getBBox]]]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set halo_dbu [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set count 0
+foreach entry $memory_clock_pins {
+  lassign $entry iterm original
+  lassign [center [$iterm getBBox]] x y
+  set feed [$block findNet $original]
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net roots point
+    if {$original ni $roots} {
+      continue
+    }
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $best_distance} {
+      set feed [[[driver_of_net $net] findITerm A] getNet]
+      set best_distance $distance
+    }
+  }
+
+  set memory [[$iterm getInst] getBBox]
+  set buffer_x [expr {$x > ([$memory xMin] + [$memory xMax]) / 2 ? [$memory xMax] + $halo_dbu : [$memory xMin] - $halo_dbu - [$buffer_master getWidth]}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_memory_$count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  puts [format "%s/%s on clkbuf_memory_%d, fed from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $count [$feed getName]]
+  incr count
+}
+connect_supply
+
+# Constraints against the tree
+read_constraints_after_tree
+estimate_parasitics -placement
+report_routed_step 7_cts_tree
+save_checkpoint 7_cts_tree
+
+# Timing repair
+# Setup at both corners in the functional mode, then hold in every mode. A hold margin
+# of 10 ps took 2,772 buffers, half of them on input ports at the west edge, where the
+# pins already fill M4, and global routing then overflowed there; 5 ps is kept.
+repair_timing -setup -setup_margin 5
+repair_hold_in_every_mode 5
+
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/7_cts_placement.rpt
+connect_supply
+
+estimate_parasitics -placement
+check_constraints 7_cts
+report_routed_step 7_cts
+save_checkpoint 7_cts

@@ -1,0 +1,70 @@
+# Clock tree, routing, fill, GDS and hand-off views of one level, after detailed placement.
+# flow.mk includes it at its end, so LEVEL, BUILD_ROOT, OUT, BLOCKS and run_step are set.
+
+# A top's steps from the tree on read each block's routed views, and its GDS holds the
+# blocks' own GDS.
+ROUTED_BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/views/$(block),.lef .ss.lib .tt.lib .ff.lib))
+ROUTED_BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/final.gds)
+ROUTE_OPENROAD = env $(foreach block,$(BLOCKS),BLOCK_DIR_$(block)=$(BUILD_ROOT)/$(block)/views) $(OPENROAD)
+ROUTE_SCRIPTS := $(FLOW_DIR)/route_common.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/platform.tcl
+
+MODES_duckweed_stage := func shift capture mbist
+MODES_duckweed := func shift capture mbist tap
+VIEW_CORNERS := ss tt ff
+GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
+
+.PHONY: cts grt drt finish gds views timing route-image route-times
+
+cts: $(OUT)/7_cts.odb
+grt: $(OUT)/8_grt.odb
+drt: $(OUT)/9_drt.odb
+finish: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(addprefix $(OUT)/views/$(LEVEL),.lef .v $(addsuffix .lib,$(addprefix .,$(VIEW_CORNERS))))
+timing: $(foreach mode,$(MODES_$(LEVEL)),$(OUT)/reports/final_$(mode).rpt)
+route-image: $(OUT)/reports/final.png
+
+$(OUT)/7_cts.odb: $(OUT)/6_dpl.odb $(ROUTED_BLOCK_VIEWS) $(FLOW_DIR)/cts.tcl $(ROUTE_SCRIPTS)
+	$(call run_step,7_cts,$(ROUTE_OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(OUT)/8_grt.odb: $(OUT)/7_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call run_step,8_grt,$(ROUTE_OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+$(OUT)/9_drt.odb: $(OUT)/8_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(call run_step,9_drt,$(ROUTE_OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.lefs &: $(OUT)/9_drt.odb $(FLOW_DIR)/finish.tcl
+	$(call run_step,final,$(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl)
+
+$(OUT)/final.gds: $(OUT)/final.def $(ROUTED_BLOCK_GDS) $(FLOW_DIR)/gds.py
+	$(call run_step,gds,env GDS_DEF=$(OUT)/final.def GDS_LEFS=$(OUT)/final.lefs GDS="$@" \
+	  GDS_BLOCKS="$(ROUTED_BLOCK_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" timeout 1800 $(PYTHON_EXE) $(FLOW_DIR)/gds.py)
+
+# Hand-off views, each timing view in a session of its own corner
+$(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v &: $(OUT)/final.odb $(FLOW_DIR)/views.tcl
+	$(call run_step,views_lef,env VIEW=lef $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
+
+$(OUT)/views/$(LEVEL).%.lib: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl
+	$(call run_step,views_$*,env VIEW=liberty CORNERS=$$(echo $* | tr a-z A-Z) $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
+
+# Timing of the final layout, one session a mode
+$(OUT)/reports/final_%.rpt: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/timing.tcl sdc/$(LEVEL).%.sdc
+	$(call run_step,timing_$*,env MODE=$* SDC_FILE=sdc/$(LEVEL).$*.sdc CORNERS="SS TT FF" \
+	  $(ROUTE_OPENROAD) $(FLOW_DIR)/timing.tcl)
+
+$(OUT)/reports/final.png: $(OUT)/final.def $(FLOW_DIR)/image.py
+	$(call run_step,final_image,env PICTURE_DEF=$(OUT)/final.def PICTURE_LEFS=$(OUT)/final.lefs PICTURE=$@ \
+	  PICTURE_WIDTH=800 timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/image.py)
+
+# A hardened block's routed views come from its own run
+define routed_block_views
+$(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef .ss.lib .tt.lib .ff.lib) $(BUILD_ROOT)/$(1)/final.gds &: FORCE
+	$$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=$(1) views gds
+endef
+$(foreach block,$(BLOCKS),$(eval $(call routed_block_views,$(block))))
+
+route-times:
+	@for step in 7_cts 8_grt 9_drt final gds views_lef $(addprefix views_,$(VIEW_CORNERS)) \
+	    $(addprefix timing_,$(MODES_$(LEVEL))) final_image; do \
+	  test -f $(OUT)/logs/$$step.time && printf "%-14s %8s s\n" $$step "$$(tail -n 1 $(OUT)/logs/$$step.time)"; \
+	done; true

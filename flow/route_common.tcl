@@ -1,0 +1,92 @@
+# Settings and procedures shared by the clock tree, routing and finishing steps
+
+source [file dirname [info script]]/common.tcl
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M4 to M6
+# like M5, which has 19.
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Constraints against the built tree
+# The port delays count from the mean arrival at the registers, which the SDC finds only
+# with clock_tree_built set. OpenSTA crashes on set_load at a supply port once the
+# timing graph exists, so on a second reading set_load skips the supply ports.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  rename ::set_load ::sdc_set_load
+  proc ::set_load {args} {
+    set objects [lindex $args end]
+    set signal_ports [get_ports -quiet * -filter "direction == input || direction == output"]
+    if {[llength $objects] && [llength [get_ports -quiet $objects]] == [llength $objects]} {
+      set objects [lmap port $objects {expr {$port in $signal_ports ? $port : [continue]}}]
+    }
+    ::sdc_set_load {*}[lrange $args 0 end-1] $objects
+  }
+  set status [catch {read_constraints} message]
+  rename ::set_load {}
+  rename ::sdc_set_load ::set_load
+  if {$status} {
+    error $message
+  }
+  set_propagated_clock [all_clocks]
+  set_clock_wire_rc
+}
+
+proc open_routed_checkpoint {name} {
+  set ::clock_tree_built 1
+  open_checkpoint $name
+  set_propagated_clock [all_clocks]
+  set_clock_wire_rc
+}
+
+# Hold repair in every mode
+# The functional constraints hold scan_en, test_mode and mbist_enable constant. Hold
+# repair runs with every case analysis lifted, so that shift, capture and MBIST paths
+# get their hold buffers too; setup stays judged in the functional mode.
+proc held_constraints {} {
+  set file $::report_dir/case_analysis.sdc
+  write_sdc -no_timestamp $file
+  set channel [open $file]
+  set held [regexp -all -inline -line {^set_case_analysis .*$} [read $channel]]
+  close $channel
+  file delete $file
+  return $held
+}
+
+# The platform's *xp* bar keeps the HB delay cells out; hold repair takes them, which
+# needs about half the buffers.
+proc repair_hold_in_every_mode {margin} {
+  set delay_cells [get_lib_cells */HB*xp*_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  set held [held_constraints]
+  foreach command $held {
+    regexp {^set_case_analysis \S+ (.*)$} $command -> objects
+    eval unset_case_analysis $objects
+  }
+  puts "Case analysis lifted for hold repair: [llength $held] settings"
+  repair_timing -hold -hold_margin $margin
+  foreach command $held {
+    eval $command
+  }
+  set_dont_use $delay_cells
+}
+
+# Reports of a step after the tree
+# The placed figures, then clock skew and latency at each corner and the electrical checks.
+proc report_routed_step {stage} {
+  report_step $stage
+  set scenes [expr {[llength $::env(CORNERS)] > 1 ? [string tolower $::env(CORNERS)] : {{}}}]
+  set file $::report_dir/${stage}_clock.rpt
+  set channel [open $file w]
+  close $channel
+  foreach scene $scenes {
+    set scene_args [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    foreach check {setup hold} {
+      tee -quiet -append -file $file [list report_clock_skew -$check {*}$scene_args -digits 1]
+    }
+    tee -quiet -append -file $file [list report_clock_latency {*}$scene_args -digits 1]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_electrical.rpt
+}

@@ -1,0 +1,47 @@
+# Hand-off views of the routed block: abstract LEF and netlist, or the timing view of the one corner loaded
+
+source [file dirname [info script]]/route_common.tcl
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Abstract and netlist
+# The block owns its routing layers over the whole outline, so their obstructions are
+# widened to the outline, as for the placed abstract.
+if {$::env(VIEW) eq "lef"} {
+  read_db $build_dir/final.odb
+  set lef_file $views_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set box [[ord::get_db_block] getDieArea]
+  set outline [format "RECT 0 0 %.3f %.3f ;" [microns [$box dx]] [microns [$box dy]]]
+  set top_layer [string range $::env(TOP_ROUTING_LAYER) 1 end]
+  set channel [open $lef_file]
+  set lef [read $channel]
+  close $channel
+  set obstruction_start [string first "\n  OBS" $lef]
+  set head [string range $lef 0 $obstruction_start]
+  set obstructions [string range $lef [expr {$obstruction_start + 1}] end]
+  for {set layer 1} {$layer <= $top_layer} {incr layer} {
+    regsub -all "(LAYER M$layer ;\\s*\\n)(\\s*)RECT\[^;\]*;" $obstructions "\\1\\2$outline" obstructions
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $head$obstructions
+  close $channel
+  file copy -force $build_dir/final.v $views_dir/$level.v
+  exit
+}
+
+# Timing view
+# write_timing_model counts the port's driving cell into every arc, so the
+# constraints are read without set_driving_cell. With one corner loaded, the view
+# holds that corner's clock-to-output alone.
+if {[llength $::env(CORNERS)] != 1} {
+  error "a timing view is written with one corner loaded, not $::env(CORNERS)"
+}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+
+open_routed_checkpoint final
+read_spef $build_dir/final.spef
+set corner [string tolower $::env(CORNERS)]
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/$level.$corner.lib
