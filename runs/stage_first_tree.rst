@@ -1,9 +1,10 @@
 Stage: first clock tree and global route after it
 =================================================
 
-We took a copy of the placed stage (``build/route_dev``, the stage's scripts of commit
-8aafa1a with the scan stitch) through a clock tree and global routing with the scripts of
-``flow/route.mk``, which flow.mk does not include yet. The run did not reach detailed
+We took a copy of the placed and stitched stage (``build/route_dev``) through a clock
+tree and global routing with the scripts of ``flow/route.mk``, which flow.mk does not
+include yet. The copy was placed during this session's pin-placement work, so its cell
+count differs a little from the committed flow's. The run did not reach detailed
 routing in this session.
 
 What the tree gave
