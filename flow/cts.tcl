@@ -8,8 +8,8 @@ set_clock_wire_rc
 estimate_parasitics -placement
 
 # Memory clock pins
-# The tree builder puts memories on a macro tree of their own, which clocked them well
-# before the registers. Their clock pins leave the tree here and go on the nearest leaf
+# The tree builder would put the memories on a macro tree of their own, clocked well
+# before the registers. Their clock pins leave the net here and go on the nearest leaf
 # of their own clock's register tree once it is built.
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
@@ -120,8 +120,8 @@ save_checkpoint 7_cts_tree
 
 # Timing repair
 # Setup at both corners in the functional mode, then hold in every mode. A hold margin
-# of 10 ps took 2,772 buffers, half of them on input ports at the west edge, where the
-# pins already fill M4, and global routing then overflowed there; 5 ps is kept.
+# of 10 ps took 2,772 buffers, many of them in the pin bands of the west and east
+# edges, where the pins already fill M4, and global routing then overflowed there.
 repair_timing -setup -setup_margin 5
 repair_hold_in_every_mode 5
 

@@ -5,8 +5,7 @@ source [file dirname [info script]]/route_common.tcl
 open_routed_checkpoint 8_grt
 
 set drc_report $report_dir/9_drt_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $build_dir/9_drt_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $::env(TOP_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $drc_report -output_maze $build_dir/9_drt_maze.log -verbose 1
 
 # Markers
 # The router writes one "violation type" entry for each marker it leaves.
@@ -15,7 +14,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
 check_antennas -report_file $report_dir/9_drt_antenna.rpt
-report_wire_length -detailed_route -summary > $report_dir/9_drt_wire_length.rpt
+tee -quiet -file $report_dir/9_drt_wire_length.rpt {report_wire_length -detailed_route -summary}
 
 set channel [open $report_dir/9_drt.rpt w]
 puts $channel [format "%-22s %d" router_markers $markers]

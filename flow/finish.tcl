@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 
 # Fill
 # Filler cells only: decap cells have M1 shapes, which can break spacing to the
-# wires once routing is done.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# wires once routing is done. Each threshold flavour's implant needs its own filler.
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose -report_file_name $report_dir/final_placement.rpt
 connect_supply
 foreach net {VDD VSS} {
@@ -48,5 +52,5 @@ foreach corner [string tolower $::env(CORNERS)] {
 
 check_constraints final
 report_routed_step final
-report_design_area
-report_wire_length -detailed_route -summary > $report_dir/final_wire_length.rpt
+tee -quiet -append -file $report_dir/final.rpt report_design_area
+tee -quiet -file $report_dir/final_wire_length.rpt {report_wire_length -detailed_route -summary}

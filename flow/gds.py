@@ -12,10 +12,12 @@ technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 
 # The technology's LEF paths count from the DEF's folder, which would lose the vias
-# with a warning only, so every LEF is named here.
+# with a warning only, so every LEF is named here. The cells' GDS is drawn in 0.25 nm
+# units, and a layout takes the unit of each file read into it without scaling what it
+# holds, so the DEF is read in that unit too (KLayout warns that the DEF's differs).
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.dbu = 0.001
+options.lefdef_config.dbu = 0.00025
 with open(os.environ["GDS_LEFS"]) as lef_list:
     options.lefdef_config.lef_files = lef_list.read().split()
 

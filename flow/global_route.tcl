@@ -4,6 +4,13 @@ source [file dirname [info script]]/route_common.tcl
 
 open_routed_checkpoint 7_cts
 
+# Reserve
+# The platform keeps a quarter of each layer's tracks back. With the tree and the hold
+# buffers the edge bands overflowed by 2 on M4 after repair (GRT-0704 proposes 20%),
+# and each full reroute moved clock leaves in those bands by up to 60 ps, so the
+# stage routes with a fifth held back and repairs only once.
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.20
+
 # Overflow
 # Detailed routing starts only from a global route without overflow. A congested
 # result is kept as 8_grt_congested.odb, with its markers, for the picture.
@@ -21,28 +28,27 @@ if {$overflow > 0} {
   error "global route: total overflow $overflow (markers in $report_dir/8_grt_congestion.rpt)"
 }
 
-# Repair against the global route, then a full reroute
-# An incremental route of the repaired nets left 2 overflows on M4, and after a second
-# repair stopped with GRT-0232, where a full route of the same placement left none.
-# The new routes move slack by some 20 ps, so a second round follows. Its hold repair
-# has no margin: at 5 ps it took 407 endpoints, most within 1 ps, and their buffers
-# overflowed the edge bands again (660).
-proc repair_and_reroute {round hold_margin} {
-  estimate_parasitics -global_routing
-  report_routed_step 8_grt_round$round
-  repair_design
-  repair_timing -setup -setup_margin 5
-  repair_hold_in_every_mode $hold_margin
-  detailed_placement
-  set overflow [route_globally -congestion_report_file $::report_dir/8_grt_congestion_round$round.rpt \
-    -allow_congestion -verbose]
-  if {$overflow > 0} {
-    write_db $::build_dir/8_grt_congested.odb
-    error "global route after repair round $round: total overflow $overflow"
-  }
+# Repair against the global route
+# The SDC is read again on the routes' parasitics, so that the port budgets count from
+# the register that sign-off takes as the mean: chosen before them, it sat 15 ps away,
+# and sign-off found -6 ps on scan inputs that this step had closed. The margins cover
+# what detailed routing and extraction added on the first routed run: 20% of slew
+# (vec_out_data D pins reached 386 ps against 320) and a little hold at FF.
+# The repaired nets are routed incrementally, so that the other routes, the clock's
+# among them, keep the parasitics that repair saw.
+estimate_parasitics -global_routing
+read_constraints_after_tree
+report_routed_step 8_grt_repair
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10
+repair_hold_in_every_mode 7
+detailed_placement
+set overflow [route_globally -end_incremental -congestion_report_file $report_dir/8_grt_congestion_repair.rpt -allow_congestion -verbose]
+if {$overflow > 0} {
+  write_db $build_dir/8_grt_congested.odb
+  error "global route after repair: total overflow $overflow"
 }
-repair_and_reroute 1 5
-repair_and_reroute 2 0
 check_placement -verbose -report_file_name $report_dir/8_grt_placement.rpt
 connect_supply
 
@@ -54,5 +60,5 @@ check_antennas -report_file $report_dir/8_grt_antenna.rpt
 estimate_parasitics -global_routing
 check_constraints 8_grt
 report_routed_step 8_grt
-report_wire_length -global_route -summary > $report_dir/8_grt_wire_length.rpt
+tee -quiet -file $report_dir/8_grt_wire_length.rpt {report_wire_length -global_route -summary}
 save_checkpoint 8_grt

@@ -1,5 +1,5 @@
-# Clock tree, routing, fill, GDS and hand-off views of one level, after detailed placement.
-# flow.mk includes it at its end, so LEVEL, BUILD_ROOT, OUT, BLOCKS and run_step are set.
+# Clock tree, routing, fill, GDS and hand-off views of one level, after placement.
+# flow.mk includes it last, so LEVEL, BUILD_ROOT, OUT, BLOCKS and run_step are set.
 
 # A top's steps from the tree on read each block's routed views, and its GDS holds the
 # blocks' own GDS.
@@ -52,9 +52,9 @@ $(OUT)/reports/final_%.rpt: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/timin
 	$(call run_step,timing_$*,env MODE=$* SDC_FILE=sdc/$(LEVEL).$*.sdc CORNERS="SS TT FF" \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/timing.tcl)
 
-$(OUT)/reports/final.png: $(OUT)/final.def $(FLOW_DIR)/image.py
-	$(call run_step,final_image,env PICTURE_DEF=$(OUT)/final.def PICTURE_LEFS=$(OUT)/final.lefs PICTURE=$@ \
-	  PICTURE_WIDTH=800 timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/image.py)
+$(OUT)/reports/final.png: $(OUT)/final.gds $(FLOW_DIR)/picture.py
+	$(call run_step,final_image,env PICTURE_GDS=$(OUT)/final.gds PICTURE=$@ PICTURE_WIDTH=700 \
+	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/picture.py)
 
 # A hardened block's routed views come from its own run
 define routed_block_views

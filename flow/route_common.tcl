@@ -3,8 +3,8 @@
 source [file dirname [info script]]/common.tcl
 
 # Clock wires
-# The platform estimates clock wires at 51 ohm/um; the tree is routed on M4 to M6
-# like M5, which has 19.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6,
+# which have 12 to 20, so its wires are estimated as M5's.
 proc set_clock_wire_rc {} {
   set_wire_rc -clock -layer M5
 }
@@ -55,11 +55,7 @@ proc held_constraints {} {
   return $held
 }
 
-# The platform's *xp* bar keeps the HB delay cells out; hold repair takes them, which
-# needs about half the buffers.
 proc repair_hold_in_every_mode {margin} {
-  set delay_cells [get_lib_cells */HB*xp*_ASAP7_75t_L]
-  unset_dont_use $delay_cells
   set held [held_constraints]
   foreach command $held {
     regexp {^set_case_analysis \S+ (.*)$} $command -> objects
@@ -70,7 +66,6 @@ proc repair_hold_in_every_mode {margin} {
   foreach command $held {
     eval $command
   }
-  set_dont_use $delay_cells
 }
 
 # Reports of a step after the tree

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: abstract LEF and netlist, or the timing view of the one corner loaded
+# Hand-off views of the routed block: abstract and netlist, or one corner's timing view
 
 source [file dirname [info script]]/route_common.tcl
 

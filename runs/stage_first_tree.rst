@@ -40,3 +40,6 @@ No detailed route, fill, GDS or sign-off run was made. The next run needs the cl
 placed and clocked later in the tree (or their enables registered one stage earlier),
 and the hold repair bounded so that global routing converges before detailed routing
 starts.
+
+This record is superseded by the record of the first routed stage: the clock-gate skew
+figure above came from the report, not the tree, and the routed run met timing.
