@@ -5,6 +5,7 @@
 # blocks' own GDS.
 ROUTED_BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/views/$(block),.lef .ss.lib .tt.lib .ff.lib))
 ROUTED_BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/final.gds)
+ROUTED_BLOCK_CHAINS := $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).chains)
 ROUTE_OPENROAD = env $(foreach block,$(BLOCKS),BLOCK_DIR_$(block)=$(BUILD_ROOT)/$(block)/views) $(OPENROAD)
 ROUTE_SCRIPTS := $(FLOW_DIR)/route_common.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/platform.tcl
 
@@ -20,7 +21,8 @@ grt: $(OUT)/8_grt.odb
 drt: $(OUT)/9_drt.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
-views: $(addprefix $(OUT)/views/$(LEVEL),.lef .v $(addsuffix .lib,$(addprefix .,$(VIEW_CORNERS))))
+views: $(addprefix $(OUT)/views/$(LEVEL),.lef .v .spef .chains $(addsuffix .lib,$(addprefix .,$(VIEW_CORNERS))) \
+  $(addsuffix .sdc,$(addprefix .,$(MODES_$(LEVEL)))))
 timing: $(foreach mode,$(MODES_$(LEVEL)),$(OUT)/reports/final_$(mode).rpt)
 route-image: $(OUT)/reports/final.png
 
@@ -41,8 +43,17 @@ $(OUT)/final.gds: $(OUT)/final.def $(ROUTED_BLOCK_GDS) $(FLOW_DIR)/gds.py
 	  GDS_BLOCKS="$(ROUTED_BLOCK_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" timeout 1800 $(PYTHON_EXE) $(FLOW_DIR)/gds.py)
 
 # Hand-off views, each timing view in a session of its own corner
-$(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v &: $(OUT)/final.odb $(FLOW_DIR)/views.tcl
+$(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v $(OUT)/views/$(LEVEL).spef &: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl
 	$(call run_step,views_lef,env VIEW=lef $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
+
+$(OUT)/views/$(LEVEL).%.sdc: $(OUT)/final.odb $(FLOW_DIR)/views.tcl sdc/$(LEVEL).%.sdc
+	$(call run_step,views_$*_sdc,env VIEW=sdc MODE=$* SDC_FILE=sdc/$(LEVEL).$*.sdc $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
+
+# Chain map, which the top's map and shift simulation read for each stage
+$(OUT)/views/$(LEVEL).chains: $(OUT)/final.odb scripts/chain_map.tcl $(ROUTED_BLOCK_CHAINS)
+	$(call run_step,views_chains,env SCAN_DB=$(OUT)/final.odb SCAN_MAP=$@ \
+	  SCAN_BLOCK_MAPS="$(foreach block,$(BLOCKS),$(block) $(BUILD_ROOT)/$(block)/views/$(block).chains)" \
+	  $(OPENROAD) scripts/chain_map.tcl)
 
 $(OUT)/views/$(LEVEL).%.lib: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl
 	$(call run_step,views_$*,env VIEW=liberty CORNERS=$$(echo $* | tr a-z A-Z) $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
@@ -58,13 +69,13 @@ $(OUT)/reports/final.png: $(OUT)/final.gds $(FLOW_DIR)/picture.py
 
 # A hardened block's routed views come from its own run
 define routed_block_views
-$(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef .ss.lib .tt.lib .ff.lib) $(BUILD_ROOT)/$(1)/final.gds &: FORCE
+$(addprefix $(BUILD_ROOT)/$(1)/views/$(1),.lef .ss.lib .tt.lib .ff.lib .chains) $(BUILD_ROOT)/$(1)/final.gds &: FORCE
 	$$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=$(1) views gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call routed_block_views,$(block))))
 
 route-times:
-	@for step in 7_cts 8_grt 9_drt final gds views_lef $(addprefix views_,$(VIEW_CORNERS)) \
+	@for step in 7_cts 8_grt 9_drt final gds views_lef $(addprefix views_,$(VIEW_CORNERS)) views_chains \
 	    $(addprefix timing_,$(MODES_$(LEVEL))) final_image; do \
 	  test -f $(OUT)/logs/$$step.time && printf "%-14s %8s s\n" $$step "$$(tail -n 1 $(OUT)/logs/$$step.time)"; \
 	done; true

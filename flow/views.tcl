@@ -1,4 +1,5 @@
-# Hand-off views of the routed block: abstract and netlist, or one corner's timing view
+# Hand-off views of the routed block: abstract, netlist and parasitics, one mode's
+# constraints, or one corner's timing view
 
 source [file dirname [info script]]/route_common.tcl
 
@@ -28,6 +29,14 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $channel $head$obstructions
   close $channel
   file copy -force $build_dir/final.v $views_dir/$level.v
+  file copy -force $build_dir/final.spef $views_dir/$level.spef
+  exit
+}
+
+# Constraints of one mode, as the flow read them after the tree
+if {$::env(VIEW) eq "sdc"} {
+  open_routed_checkpoint final
+  write_sdc -no_timestamp $views_dir/$level.$::env(MODE).sdc
   exit
 }
 
