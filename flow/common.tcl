@@ -29,6 +29,10 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # Top-level M7 straps, which cross the stages' M6 supply pins
 set strap_m7 {-width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0}
 
+# Top-level bump mesh
+set strap_m8 {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0}
+set strap_m9 {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0}
+
 # Libraries
 # The fast corner's Liberty is read for hold only. With one corner named in CORNERS
 # (the abstract's timing views) the session holds that corner alone.

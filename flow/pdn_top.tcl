@@ -1,7 +1,4 @@
-# Top-level trial power grid
-# The top's own regions get the stage's grid (M1 and M2 rails, M5 and M6 straps). M7
-# straps run over the whole die and cross every stage's M6 supply pins. The M8 and
-# M9 mesh to the bumps joins later.
+# Top-level power grid, from the bumps' M9 mesh down to the rails and the stages' pins
 
 source [file dirname [info script]]/common.tcl
 
@@ -33,7 +30,7 @@ set offset [expr {fmod([microns [lindex [$stage getLocation] 1]] + $first_strap 
 set top_strap_m6 [dict replace $strap_m6 -offset [format %.3f $offset]]
 puts [format "M6 straps at offset %.3f um, in line with the stages'" $offset]
 
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 {*}$strap_m5
@@ -43,6 +40,15 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Bump mesh
+# Wide M8 and M9 straps, a VDD and VSS pair every 10 um, so that each 16 um bump pad
+# on the 50 um grid sits over two straps of its own rail. pdngen's default V8 cuts
+# break the deck's spacing, hence the wider cut pitch.
+add_pdn_stripe -grid top -layer M8 {*}$strap_m8
+add_pdn_stripe -grid top -layer M9 {*}$strap_m9
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Stages
 # Their supply pins are the M6 straps, reached from the M7 straps above.
