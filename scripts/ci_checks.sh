@@ -38,7 +38,7 @@ check stage_scan env SCAN_DB="$out/duckweed_stage/5_stitch.odb" openroad -no_ini
 
 # Top on its synthesised netlist
 check top_synth make -f flow/flow.mk LEVEL=duckweed BUILD_ROOT="$out" THREADS="$threads" synth
-check top_early signoff run signoff/duckweed.toml -j "$threads" -D build="$out" --early "$out/duckweed/1_synth.v" --out "$out/signoff_top_early"
+check top_early signoff run signoff/duckweed.toml -j "$threads" -D build="$out" -D stage_views="$out/duckweed_stage" --early "$out/duckweed/1_synth.v" --out "$out/signoff_top_early"
 
 echo "checks: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"

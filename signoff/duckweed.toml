@@ -1,9 +1,12 @@
 # Duckweed-INA top level
-include = "signoff/duckweed.limits.toml"
+include = ["signoff/duckweed.limits.toml", "signoff/duckweed.bumps.toml"]
 design = "designs/duckweed.json"
 
+# The stage's routed views; an early run before the stage is routed may name its placed
+# abstract instead
 [vars]
 build = "build"
+stage_views = "build/duckweed_stage/views"
 
 [files]
 synth = "$build/duckweed/1_synth.v"
@@ -44,9 +47,14 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "duckweed_stage"
-lef = "$build/duckweed_stage/duckweed_stage.lef"
+lef = "$stage_views/duckweed_stage.lef"
 gds = "$build/duckweed_stage/final.gds"
-lib = { slow = "$build/duckweed_stage/duckweed_stage.ss.lib", typical = "$build/duckweed_stage/duckweed_stage.tt.lib", fast = "$build/duckweed_stage/duckweed_stage.ff.lib" }
+lib = { slow = "$stage_views/duckweed_stage.ss.lib", typical = "$stage_views/duckweed_stage.tt.lib", fast = "$stage_views/duckweed_stage.ff.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, hold the shifted bit for half a cycle between chain segments on different tree branches"
 
 [[inserted]]
 hold = { scan_en = 0 }

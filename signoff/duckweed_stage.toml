@@ -30,6 +30,21 @@ sdc = ["sdc/duckweed_stage.mbist.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The bench holds the whole top, so the top's memories need their models here too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# A lockup latch sits where a chain passes between clock-tree branches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, hold the shifted bit for half a cycle between chain segments on different tree branches"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
