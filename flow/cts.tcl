@@ -39,11 +39,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
-# Memory clock pins onto the register tree
-# Each memory clock pin (25 fF, some fifteen flops' worth) gets a leaf buffer of its own,
-# fed by the net that feeds the nearest leaf of the memory's own clock, so that the pin
-# sits at the registers' depth. A leaf belongs to that clock if its net traces back
-# through tree buffers to the net the memory was on.
+# Tree walking
 proc driver_of_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -69,6 +65,81 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Leaves behind long-wire buffers
+# The H-tree shares its sinks equally between the halves of each split, so where the
+# sinks crowd one side, whole leaf clusters hang from a branch on the far side through
+# the buffers that repair_clock_nets puts on the long wire; at the top they came 140 ps
+# late. Each such leaf of a register tree moves to the nearest last-level branch of its
+# own tree, and wire buffers left without a load go.
+proc rehook_far_leaves {block} {
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_\d+_\d+__f_(.+)$} [$inst getName] -> tree]} {
+      dict lappend branches $tree $inst
+    }
+  }
+  set moved 0
+  foreach leaf [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree] || ![dict exists $branches $tree]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set feed [driver_of_net [$input getNet]]
+    if {$feed eq "" || ![string match wire* [$feed getName]]} {
+      continue
+    }
+    set drives_block 0
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set drives_block 1
+      }
+    }
+    if {$drives_block} {
+      continue
+    }
+    lassign [center [$leaf getBBox]] x y
+    set best_distance 1e18
+    foreach branch [dict get $branches $tree] {
+      lassign [center [$branch getBBox]] branch_x branch_y
+      set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set nearest $branch
+      }
+    }
+    $input disconnect
+    $input connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+
+  # Wire buffers without a load
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match wire* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "Leaves moved off long-wire buffers: $moved, wire buffers removed: $removed"
+}
+
+rehook_far_leaves $block
+
+# Memory clock pins onto the register tree
+# Each memory clock pin (25 fF, some fifteen flops' worth) gets a leaf buffer of its own,
+# fed by the net that feeds the nearest leaf of the memory's own clock, so that the pin
+# sits at the registers' depth. A leaf belongs to that clock if its net traces back
+# through tree buffers to the net the memory was on.
 set leaves {}
 foreach net [$block getNets] {
   if {[string match clknet_leaf_* [$net getName]]} {

@@ -27,11 +27,15 @@ ROLE := top
 BLOCKS := duckweed_stage
 TOP_ROUTING_LAYER := M7
 PLACE_DENSITY := 0.60
+MAX_WIRE_LENGTH := 120
+HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 else ifeq ($(LEVEL),duckweed_stage)
 ROLE := stage
 BLOCKS :=
 TOP_ROUTING_LAYER := M6
 PLACE_DENSITY :=
+MAX_WIRE_LENGTH :=
+HOLD_DELAY_CELLS :=
 else
 $(error LEVEL must be duckweed_stage or duckweed)
 endif
@@ -40,7 +44,7 @@ endif
 VIEW_SUFFIXES := .lef .ss.lib .ff.lib .tt.lib
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/$(block),$(VIEW_SUFFIXES)))
 
-export LEVEL THREADS RTL_FILES PACKAGE_FILE SDC_FILE CLOCK_PERIOD_PS ABC_SCRIPT BLOCKS TOP_ROUTING_LAYER PLACE_DENSITY
+export LEVEL THREADS RTL_FILES PACKAGE_FILE SDC_FILE CLOCK_PERIOD_PS ABC_SCRIPT BLOCKS TOP_ROUTING_LAYER PLACE_DENSITY MAX_WIRE_LENGTH HOLD_DELAY_CELLS
 export BUILD_DIR := $(OUT)
 export OUT_DIR := $(OUT)
 export BLACKBOX_MODULES := $(BLOCKS)
@@ -141,3 +145,5 @@ times:
 
 clean:
 	rm -rf $(OUT)
+
+include $(FLOW_DIR)/route.mk

@@ -24,7 +24,15 @@ puts "Case analysis lifted for repair_design: [llength $held] settings"
 # Each switching port gets a buffer beside its pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-repair_design
+# Long nets
+# At the top, test controls cross the die from the TAP to the stages in one hop. Their
+# slew passed, but the wire alone took 347 ps to the far stage, so the top caps a net's
+# wire length as well.
+if {$::env(MAX_WIRE_LENGTH) ne ""} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+} else {
+  repair_design
+}
 
 foreach command $held {
   eval $command

@@ -62,6 +62,14 @@ proc repair_hold_in_every_mode {margin} {
     eval unset_case_analysis $objects
   }
   puts "Case analysis lifted for hold repair: [llength $held] settings"
+
+  # Delay cells
+  # The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67 among them.
+  # Where a level names them in HOLD_DELAY_CELLS, hold repair may use them, so that a
+  # shift path across a skewed tree takes one delay cell, not four buffers.
+  foreach pattern $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
   repair_timing -hold -hold_margin $margin
   foreach command $held {
     eval $command
