@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: ci test model signoff
+.PHONY: ci test model signoff bumps
 
 # Checks run on every landing
 ci test:
@@ -26,12 +26,21 @@ STA := sta -no_init -no_splash -exit -threads $(THREADS)
 FINAL_VIEWS := TOP_NETLIST=$(TOP_VIEWS)/final.v STAGE_NETLIST=$(STAGE_VIEWS)/final.v \
   TOP_SPEF=$(TOP_VIEWS)/final.spef STAGE_SPEF=$(STAGE_VIEWS)/final.spef
 
-# The final views come from flow/flow.mk, which ends at detailed placement for now, so
-# this target fails until the routed databases exist.
+# Every level to GDS, then the sign-off command and the project's checks on the final
+# views. The stage's views and GDS come in through the top's prerequisites.
+OPENROAD_SCRIPT := openroad -no_init -no_splash -exit -threads $(THREADS)
+SCAN_CHECKS := $(CHECKS_DIR)/scan
+
 signoff:
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage finish gds views timing
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed finish gds timing route-image $(TOP_VIEWS)/views/duckweed.chains
 	@status=0; \
 	signoff run signoff/duckweed_stage.toml -j $(THREADS) || status=1; \
 	signoff run signoff/duckweed.toml -j $(THREADS) || status=1; \
+	env DATABASE=$(TOP_VIEWS)/3_pdn.odb OUTPUT=$(CHECKS_DIR)/duckweed.bumps.toml \
+	  $(OPENROAD_SCRIPT) scripts/bump_sources.tcl && \
+	  tail -n +2 signoff/duckweed.bumps.toml | cmp -s - <(tail -n +2 $(CHECKS_DIR)/duckweed.bumps.toml) || \
+	  { echo "FAIL signoff/duckweed.bumps.toml differs from the grid: run make bumps"; status=1; }; \
 	python3 scripts/reset_sim.py --level duckweed_stage --netlist $(STAGE_VIEWS)/final.v \
 	  --work $(CHECKS_DIR)/reset/duckweed_stage || status=1; \
 	python3 scripts/reset_sim.py --level duckweed --netlist $(TOP_VIEWS)/final.v \
@@ -45,5 +54,23 @@ signoff:
 	  done; \
 	done; \
 	env STAGE_DATABASE=$(STAGE_VIEWS)/final.odb TOP_DATABASE=$(TOP_VIEWS)/final.odb \
-	  openroad -no_init -no_splash -exit scripts/count_cells.tcl || status=1; \
+	  $(OPENROAD_SCRIPT) scripts/count_cells.tcl || status=1; \
+	env SCAN_DB=$(STAGE_VIEWS)/final.odb $(OPENROAD_SCRIPT) scripts/check_scan.tcl || status=1; \
+	env SCAN_DB=$(TOP_VIEWS)/final.odb SCAN_BLOCK_MAPS="duckweed_stage $(STAGE_VIEWS)/views/duckweed_stage.chains" \
+	  $(OPENROAD_SCRIPT) scripts/check_scan.tcl || status=1; \
+	for level in duckweed_stage duckweed; do \
+	  env DATABASE=build/$$level/final.odb FLOORPLAN_DATABASE=build/$$level/2_floorplan.odb \
+	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl || status=1; \
+	done; \
+	env SCAN_DB=$(TOP_VIEWS)/final.odb SCAN_BLOCK_DBS="duckweed_stage $(STAGE_VIEWS)/final.odb" \
+	  $(OPENROAD_SCRIPT) scripts/scan_wirelength.tcl || status=1; \
+	python3 tests/scan/shift.py --netlist $(STAGE_VIEWS)/final.v --chain-map $(STAGE_VIEWS)/views/duckweed_stage.chains \
+	  --work $(SCAN_CHECKS)/shift_stage || status=1; \
+	python3 tests/scan/shift.py --netlist $(TOP_VIEWS)/final.v --block-netlist $(STAGE_VIEWS)/final.v \
+	  --chain-map $(TOP_VIEWS)/views/duckweed.chains --work $(SCAN_CHECKS)/shift_top || status=1; \
 	exit $$status
+
+# Supply sources for the top's IR-drop check, from its power grid
+bumps:
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed pdn
+	env DATABASE=$(TOP_VIEWS)/3_pdn.odb OUTPUT=signoff/duckweed.bumps.toml $(OPENROAD_SCRIPT) scripts/bump_sources.tcl
