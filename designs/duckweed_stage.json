@@ -45,7 +45,18 @@
     "instance": "dut.u_stage0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=rules",
+      "+test=table",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=crossing",
+      "+test=mbist",
+      "+test=mbist +stuck_instance=u_stage2.gen_lane_pair[1] +stuck_bit=5 +stuck_value=1",
+      "+test=tap",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
