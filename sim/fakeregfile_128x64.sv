@@ -19,12 +19,33 @@ module fakeregfile_128x64 (
   int    stuck_value;
   bit    stuck;
 
+  // Instance names without escapes or u_ prefixes
+  // A final netlist names the generated blocks u_gen_lane_pair[1] where the RTL has
+  // gen_lane_pair[1], so both sides are compared without those prefixes.
+  function automatic string plain_path(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "\\") begin
+        continue;
+      end
+      if ((i == 0 || text[i - 1] == "." || text[i - 1] == "\\") && i + 1 < text.len()
+          && text[i] == "u" && text[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      result = {result, string'(text[i])};
+    end
+    return result;
+  endfunction
+
   // Planted stuck bit. The initial block declares nothing, so that %m is the
   // instance's own name and not that of a block inside it.
   initial begin
-    path = $sformatf("%m");
+    path = plain_path($sformatf("%m"));
     stuck = 1'b0;
     if ($value$plusargs("stuck_instance=%s", stuck_text)) begin
+      stuck_text = plain_path(stuck_text);
       for (int i = 0; i + stuck_text.len() <= path.len(); i++) begin
         if (path.substr(i, i + stuck_text.len() - 1) == stuck_text) begin
           stuck = 1'b1;
