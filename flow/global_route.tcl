@@ -6,10 +6,13 @@ open_routed_checkpoint 7_cts
 
 # Reserve
 # The platform keeps a quarter of each layer's tracks back. With the tree and the hold
-# buffers the edge bands overflowed by 2 on M4 after repair (GRT-0704 proposes 20%),
-# and each full reroute moved clock leaves in those bands by up to 60 ps, so the
-# stage routes with a fifth held back and repairs only once.
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.20
+# buffers the stage's edge bands overflowed by 2 on M4 after repair (GRT-0704 proposes
+# 20%), and each full reroute moved clock leaves in those bands by up to 60 ps, so the
+# stage routes with a fifth held back and repairs only once. At the top, the hold
+# buffers of the fresh vector's inputs crowd the west pin strip, where a fifth held
+# back left 3,194 overflow, nearly all of it one or two tracks a tile on M6, so the
+# top holds back a tenth.
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
 # Overflow
 # Detailed routing starts only from a global route without overflow. A congested
@@ -34,17 +37,22 @@ if {$overflow > 0} {
 # and sign-off found -6 ps on scan inputs that this step had closed. The margins cover
 # what detailed routing and extraction added on the first routed run: 20% of slew
 # (vec_out_data D pins reached 386 ps against 320) and a little hold at FF.
-# The repaired nets are routed incrementally, so that the other routes, the clock's
-# among them, keep the parasitics that repair saw.
+# The stage routes its repaired nets incrementally, so that the other routes, the
+# clock's among them, keep the parasitics that repair saw. At the top, the incremental
+# route after repair rerouted 7,763 nets in 38 minutes and ended 128,781 over, so the top
+# routes again from scratch.
 estimate_parasitics -global_routing
 read_constraints_after_tree
 report_routed_step 8_grt_repair
-global_route -start_incremental
+set incremental [expr {$::env(GLOBAL_ROUTE_INCREMENTAL) ? {-end_incremental} : {}}]
+if {$incremental ne ""} {
+  global_route -start_incremental
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 repair_hold_in_every_mode 7
 detailed_placement
-set overflow [route_globally -end_incremental -congestion_report_file $report_dir/8_grt_congestion_repair.rpt -allow_congestion -verbose]
+set overflow [route_globally {*}$incremental -congestion_report_file $report_dir/8_grt_congestion_repair.rpt -allow_congestion -verbose]
 if {$overflow > 0} {
   write_db $build_dir/8_grt_congested.odb
   error "global route after repair: total overflow $overflow"

@@ -66,11 +66,18 @@ proc repair_hold_in_every_mode {margin} {
   # Delay cells
   # The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67 among them.
   # Where a level names them in HOLD_DELAY_CELLS, hold repair may use them, so that a
-  # shift path across a skewed tree takes one delay cell, not four buffers.
+  # shift path across a skewed tree takes one delay cell, not four buffers. With only
+  # HB1xp67 and HB2xp67, the top took 9,754 of them, which crowded the west pin strip
+  # into 3,194 overflow on M6. All four give 7,370 and a clean global route, though
+  # HB4xp67 (126 ps at SS) cost some input paths their setup slack.
   foreach pattern $::env(HOLD_DELAY_CELLS) {
     unset_dont_use [get_lib_cells */$pattern]
   }
-  repair_timing -hold -hold_margin $margin
+  # Buffer budget
+  # The top's shift paths and port registers needed some 7,000 hold fixes after its
+  # tree, past OpenROAD's default cap of 20% of the instances (RSZ-0060), so a level
+  # may set its own cap.
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   foreach command $held {
     eval $command
   }
