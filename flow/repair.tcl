@@ -21,8 +21,19 @@ foreach command $held {
 puts "Case analysis lifted for repair_design: [llength $held] settings"
 
 # Ports
-# Each switching port gets a buffer beside its pin.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# Each switching port gets a buffer beside its pin. Input budgets count from the mean
+# clock arrival with no reconvergence credit, so at the top, with some 320 ps of
+# latency at FF, the derates alone leave every input register 10 to 30 ps short of hold.
+# There the input's own buffer is a delay cell, which would otherwise take one to three
+# hold cells an input in the pin strip.
+if {$::env(PORT_INPUT_BUFFER) ne ""} {
+  unset_dont_use [get_lib_cells */$::env(PORT_INPUT_BUFFER)]
+  buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
+  set_dont_use [get_lib_cells */$::env(PORT_INPUT_BUFFER)]
+  buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+} else {
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+}
 
 # Long nets
 # At the top, test controls cross the die from the TAP to the stages in one hop. Their
