@@ -34,7 +34,7 @@ module fakeregfile_128x64 (
         i++;
         continue;
       end
-      result = {result, string'(text[i])};
+      result = {result, text.substr(i, i)};
     end
     return result;
   endfunction
