@@ -12,6 +12,8 @@ ROUTE_SCRIPTS := $(FLOW_DIR)/route_common.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)
 MODES_duckweed_stage := func shift capture mbist
 MODES_duckweed := func shift capture mbist tap
 VIEW_CORNERS := ss tt ff
+PICTURE_WIDTH_duckweed_stage := 700
+PICTURE_WIDTH_duckweed := 1400
 GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 
 .PHONY: cts grt drt finish gds views timing route-image route-times
@@ -64,7 +66,7 @@ $(OUT)/reports/final_%.rpt: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/timin
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/timing.tcl)
 
 $(OUT)/reports/final.png: $(OUT)/final.gds $(FLOW_DIR)/picture.py
-	$(call run_step,final_image,env PICTURE_GDS=$(OUT)/final.gds PICTURE=$@ PICTURE_WIDTH=700 \
+	$(call run_step,final_image,env PICTURE_GDS=$(OUT)/final.gds PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) \
 	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/picture.py)
 
 # A hardened block's routed views come from its own run
