@@ -140,9 +140,12 @@ clk_core                       tck                    all              MBIST don
 The asynchronous and idle pins also have a zero port delay. It gives the timer a launch or
 capture clock, without which OpenSTA's ``check_setup`` reports their first flops as
 unconstrained, and the bound replaces it. In shift and capture, clk_core and clk_fabric
-share one waveform and are timed together, so the crossings between them keep a hold check
-that the tester's one-clock-at-a-time capture would not need. It costs hold buffers at
-most.
+share one waveform and are timed together for setup. Their trees differ by some 550 ps
+at SS, so a hold check between them would ask for half a nanosecond of delay on every
+functional path between the domains. Neither mode needs it: in capture only one of the two
+clocks pulses in a cycle, and in shift the chains pass between them only through lockup
+latches, which hold the bit for half a cycle. Hold between the two clocks is therefore not
+checked in shift and capture.
 
 Timer limits
 ------------
