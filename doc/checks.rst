@@ -28,6 +28,9 @@ Script                             What it checks                             Fi
                                                                               limit 5%
 ``tests/scan/shift.py``            Every chain of a netlist shifts a pattern  Chains that deliver the pattern at
                                    at the length and inversion of its map     their length and inversion
+``scripts/bump_sources.tcl``       Writes the IR-drop feed points under each  Bumps and feed points; make signoff
+                                   bump of the 50 um grid from the top's M9   fails where the committed file
+                                   straps                                     differs from a fresh one
 =================================  =========================================  ==================================
 
 Running them
@@ -196,4 +199,8 @@ clock_slew.tcl       Stage's func SDC with ``set_max_transition -clock_path     
                      25`` on clk_core, on the stage's clock tree
 flat_timing.tcl      Stage SPEF that does not match the stage netlist            Stops on the SPEF's
                                                                                  warnings, exit 1
+bump_sources.tcl     The stage's grid, which has no M9                           "no M9 straps on VDD",
+                                                                                 exit 1
+make signoff         signoff/duckweed.bumps.toml with one feed point moved       "differs from the grid",
+                     by 100 um                                                   status 1
 ===================  ==========================================================  ============================

@@ -577,3 +577,13 @@ IR drop                            A planning estimate of about 2.5 W/mm2, with 
                                    bump spacing above. Checked at each level against
                                    its share.
 =================================  ===================================================
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 98b3534, after the first full pass of both levels
+through routing and sign-off. Its last change counted both pools' bitmaps at edge 3 so
+that the completion flags no longer wait for the pool select (runs/top_first_signoff.rst).
+A later RTL change needs a reason from a report, a review or a failing test, and is
+recorded in runs/ with that reason. Benches, memory models, constraints and scripts are
+not part of the freeze.

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this file. Timing here is at SS with
-ideal clocks, scan flops, 5% OCV and the uncertainties in, read at placement (``pl``) or
-on the global routes (``gr``). Hold is at FF. DRC is not counted before detailed routing.
+scan flops, 5% OCV and the uncertainties in, read at placement (``pl``) or on the global
+routes (``gr``) with ideal clocks, and after the tree (``cts``) or at sign-off with
+propagated clocks. Hold is at FF, and at sign-off the worst over corners. DRC is not
+counted before detailed routing.
 
 .. csv-table::
    :header: "Run", "Level, stage", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Cells", "Area (um2)"
@@ -14,8 +16,15 @@ on the global routes (``gr``). Hold is at FF. DRC is not counted before detailed
    "stage_pin_escape", "stage, pl / gr", "+128 / +75", "0", "+9.8", "0", "n/a", "22,044", "3,215"
    "top_regions", "top, pl / gr", "+18 / -70", "-447", "+9.9", "0", "n/a", "28,431", "4,902"
    "top_counter_events", "top, pl / gr", "+5.8 / -26.6", "-1,557", "+9.7", "0", "n/a", "28,342", "4,912"
+   "stage_first_tree", "stage, cts / gr", "+9.4 / -41.6", "-370.1", "-13.3", "not converged", "n/a", "24,556", "not recorded"
+   "stage_first_route", "stage, sign-off", "+1.6", "0", "+2.0", "0", "0", "25,751", "3,540"
+   "stage_first_signoff", "stage, sign-off", "+1.6", "0", "+2.0", "0", "0", "25,751", "3,540"
+   "top_first_signoff, HB1 and HB2", "top, cts / gr", "-27.0 / n/a", "-2,213", "-11.9", "3,194", "n/a", "39,286", "5,889"
+   "top_first_signoff, HB1 to HB4", "top, cts / gr", "-87.6 / n/a", "-10,251", "-12.1", "0", "n/a", "36,404", "5,880"
+   "top_first_signoff", "top, sign-off", "-156.9", "-8,735", "-35.6", "0", "0", "34,462", "5,858"
 
-Areas are standard-cell area without the macros. The lanes run counts all five
+Areas are standard-cell area without the macros; at sign-off they are the command's
+figure, before that the flow report's. The lanes run counts all five
 synthesised netlists (four stages and the top's own). After the scan stitch (commit
 f31a4a2) the placed stage reads +38.6 ps of setup and +9.5 ps of hold with 22,075 cells;
 its global-route timing was not measured again.

@@ -8,36 +8,44 @@ sums back into the pass for multicast. It is built in ASAP7 at 1.0625 GHz as a t
 `duckweed` holding four identical hardened partitions `duckweed_stage`, 18 SRAM macros,
 full scan, MBIST and a JTAG TAP.
 
-![Placed top level: ingress region, four stages, output region](runs/top_placed.png)
+![Routed top level: ingress region, four stages, output region](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed floorplans
-and routed globally; clock trees, detailed routing, GDS and the full sign-off run are
-the next work.
+The design is **not signed off**. Both levels are routed to GDS and have had a full
+sign-off run. The stage passes every check but IR drop. The top is routed and filled,
+but misses setup and hold by wide margins, mainly from the skew of its clock tree
+(runs/top_first_signoff.rst). The RTL is frozen as of commit 98b3534; later RTL changes
+need a reason recorded in runs/ (design specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `f31a4a2` unless stated.
-Placement and global-route timing is at SS with ideal clocks, 5% OCV, scan flops and
-the uncertainties in; it is not sign-off timing.
+Each figure names the run that made it. Stage figures come from the full sign-off run of
+runs/stage_first_signoff.rst, top figures from runs/top_first_signoff.rst, and the
+bench figures from the sign-off command's bench check at both levels. Power and IR drop
+rest on the memories' estimated power, since they have no characterised power.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Elements summed per 1,000 cycles | at least 31,680 | 32,000 | bench `+test=workload` |
 | Input-to-output latency | at most 18 cycles | 16 fresh, 17 recirculated | bench `+test=workload` |
 | Pass-through bus latency | at most 5 cycles | 5 | bench `+test=workload` |
+| Coverage, lines and branches | at least 90% | 100%, 100% (stage and top) | sign-off coverage check |
+| Stage setup and hold, every mode and corner | 0 ps | +1.6 ps (func, SS), +2.0 ps (func, FF) | runs/stage_first_signoff.rst |
+| Stage DRC, LVS, routing | clean | clean | runs/stage_first_signoff.rst |
+| Stage IR drop | at most 0.4% | 1.02% VDD, 0.99% VSS (estimate) | runs/stage_first_signoff.rst |
+| Top setup and hold | 0 ps | setup -156.9 ps (func, SS), hold -35.6 ps (func, SS), -30.0 ps (func, FF), -84.1 ps (shift and capture, FF) | runs/top_first_signoff.rst |
+| Top DRC, LVS, routing | clean | clean (DRC on 104 of 520 sampled windows) | runs/top_first_signoff.rst |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 8.96% VDD, 7.60% VSS (estimate) | runs/top_first_signoff.rst |
 | Placed cells, all levels | about 95,000 | 116,642 (4 x 22,075 + 28,342) | `scripts/count_cells.tcl`, runs/lanes.rst |
-| Cells per stage, top's own | at most 40,000, 30,000 | 22,075, 28,342 | `flow/flow.mk place` |
-| SLVT share | at most 35% | 19.8% stage, 3.4% top | `reports/6_dpl.rpt` |
+| Cells after routing, stage and top's own | (none) | 25,751 and 34,462 | the runs above |
+| SLVT share | at most 35% | 17.0% stage, 4.2% top | `reports/final.rpt` of each level |
 | Stage shape and starting utilisation | 1.5:1, 52% | 1.517, 51.98% | `scripts/check_floorplan.tcl` |
 | Channels between stages | at most 12 um | 6 um | `scripts/check_floorplan.tcl` |
-| Setup, stage (placed, global route) | 0 ps | +38.6 ps, +75.0 ps | runs/stage_pin_escape.rst |
-| Setup, top (placed, global route) | 0 ps | +5.8 ps, -26.6 ps | runs/top_counter_events.rst |
-| Global-route overflow, stage and top | 0 | 0, 0 | runs/stage_pin_escape.rst, runs/top_counter_events.rst |
-| Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.02% whole chain | `scripts/check_scan.tcl` |
+| Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.02% whole chain | `scripts/check_scan.tcl` (placed) |
 | Scan stitching wirelength | under 5% of routed | 4.59% (placement estimate) | `scripts/scan_wirelength.tcl` |
-| IR drop, routed timing, DRC, LVS | the specification's | not yet run | |
 
-The stage's global-route figure predates the scan stitch; its placed figure includes it.
+The placed cell count is from commit f31a4a2. The scan figures were measured on the
+placed databases; `make signoff` runs the same checks and the shift simulation on the
+routed ones, which this session did not get to.
 
 ## Layout of the repository
 
@@ -67,17 +75,44 @@ The test command is:
 It runs `signoff run` with `--only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design` on the stage, the stage's flow through placement with its
 floorplan and scan checks, and `signoff run --early` on both levels, all in `build/ci/`.
-A level is built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage place` (or
-`LEVEL=duckweed`).
+
+`make signoff` builds both levels from a clean checkout to GDS and runs the sign-off
+command on each, then the project's own checks on the final views: the reset
+simulations, flat timing and clock-tree slew in every mode at SS and FF, the cell count,
+the scan checks and shift simulations, the floorplan checks, and a comparison of
+`signoff/duckweed.bumps.toml` with the top's grid. It takes several hours. `make bumps`
+writes that file again after a change to the top's grid. A level is built by hand with
+`make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` (or `LEVEL=duckweed`).
 
 ## Open items
 
-Every miss that a check reports stands in `signoff/pending` with its figure. The main
-ones are the cell count over the plan (runs/lanes.rst), the layout groups of sign-off
-that need a routed database, and the test-mode observation path of the memory wrappers,
-which no bench run exercises yet. The benches reach 100% of lines and branches and catch
-26 of 30 drawn mutants. Of the four survivors, three cannot change an output as far as
-we can show (a forwarding select for a first contribution right behind a pass on the same
-word, a clock gate's test enable, and a lane-valid compare of lane 11 whose changed bit
-cannot cross its threshold), and one lies on the test-mode observation path. The RTL is
-not frozen yet.
+Every miss that a check reports stands in `signoff/pending` with its figure and the run
+that measured it. The main ones, in the order we mean to take them:
+
+- The top's clock tree. Its registers spread over some 140 ps at SS, differently at each
+  corner, and that skew sets both the setup misses and most of the hold repair. It needs
+  a tree of our own design (trunk and taps) rather than more settings of the stock one.
+- The top's power grid, whose drop of 9% at the stages is four times its share. The M7
+  straps, the M7 to M8 vias and the M8 and M9 mesh all need widening over the stages.
+- The stage's grid, at 1.02% against 0.4%. Development copies with M5 straps every
+  2.7 um, and with extra M5 straps over the memories, routed clean and read 0.54% and
+  0.48%; the rest sits in the north rows, 5 um from the last M6 strap.
+- Repair after the tree at the top, which the next floorplan has to leave room for, and
+  the slew of the input delay cells that only that repair would fix.
+- The cell count over the plan (runs/lanes.rst).
+- The scan checks, the shift simulations and the cell count have run only on the placed
+  databases. The reset simulation passes on the final netlists of both levels, after a
+  mend to the memory model on which Icarus crashed.
+
+One row is open because of the command itself. Its [[inserted]] table takes only ports,
+so the top's equivalence check counts the stages' 32 scan inputs, which the top's scan
+stitching rewires, as differences (`duckweed:equiv`, reason starting `tool:`). Until it
+can name them, the gate-level bench on the final netlist, which passes, and the shift
+simulation of `make signoff` stand in for that part of the comparison.
+
+The benches reach 100% of lines and branches at both levels and pass the mutant bars.
+Survivors at the top are a forwarding select right behind a pass on the same word, a
+clock gate's test enable, the test-mode select of a sum memory's read data, one bit of
+the MBIST drain counter and the handshake's response enable; at the stage, those listed
+in runs/stage_first_signoff.rst. We believe the first two cannot change an output; the
+others are test gaps.
