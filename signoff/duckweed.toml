@@ -81,7 +81,7 @@ reason = "the action field of an input pass is ignored and written by the block 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_stage*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
 
