@@ -131,8 +131,6 @@ clk_core                       clk_fabric             func, mbist,     Handshake
 clk_fabric                     clk_core               func, mbist,     Handshake request with its held payload
                                                       tap
 tck                            clk_core               all              RUNBIST request, and test mode in the tap mode
-tck                            clk_fabric             all              Test mode into the fabric reset's bypass, seen
-                                                                       in the tap mode only
 clk_core                       tck                    all              MBIST done and the status word that it
                                                                        qualifies
 =============================  =====================  ===============  =============================================
@@ -145,7 +143,8 @@ at SS, so a hold check between them would ask for half a nanosecond of delay on 
 functional path between the domains. Neither mode needs it: in capture only one of the two
 clocks pulses in a cycle, and in shift the chains pass between them only through lockup
 latches, which hold the bit for half a cycle. Hold between the two clocks is therefore not
-checked in shift and capture.
+checked in shift and capture. An earlier bound from tck to clk_fabric, for test mode into
+the fabric reset's bypass, matched no path of the routed top in any mode and was removed.
 
 Timer limits
 ------------

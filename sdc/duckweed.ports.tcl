@@ -90,9 +90,6 @@ if {!$test_clocks} {
 # RUNBIST request, and test mode where no case analysis holds it, into the core
 set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
-# Test mode into the fabric reset's scan bypass
-set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_fabric]
 # MBIST done and the status word that it qualifies, into the TAP
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
