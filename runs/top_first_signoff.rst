@@ -79,8 +79,7 @@ picture is ``runs/top_routed.png`` (M2 to M7 only; the M8 and M9 mesh would cove
 Sign-off
 --------
 
-The full run had reached every check but ``clocks`` after about 25 minutes; that one
-was still running when this pass closed, so its verdict is not recorded here. DRC ran on 104 of the die's 520
+The full run took 43 minutes, most of it in the clock checks. DRC ran on 104 of the die's 520
 windows, which the command draws, and found nothing outside the rules that stock blocks
 break. Routing, LVS, the grid, placement, power, gate-level simulation, coverage (100% of
 lines and branches) and mutants (pass) came clean. These failed:
@@ -94,6 +93,9 @@ slack        setup -156.9 ps at SS, 229 endpoints; hold -35.6 ps at SS and      
 electrical   236 pins over the 320 ps slew limit, worst 485 ps behind an        yes
              HB4xp67 input buffer
 ir           8.96% on VDD, 7.60% on VSS at u_stage3, against 2.0%               yes
+clocks       port-register skew 149 ps against 47 ps, clock-pin slew 135 ps     yes
+             against 60 ps at TT, both at out_valid
+exceptions   a tck to clk_fabric bound and its hold exception match no path     removed, not rerun
 rtl          19 registers' next states differ from the RTL, 55 RTL registers    yes
              without a partner
 crossings    124 crossings without an entry                                     mended
@@ -133,16 +135,28 @@ where they cross the M8 straps. The bump sources sit on the M9 straps
 Project checks
 --------------
 
-On the final netlists, flat timing agrees with sign-off in the functional mode (setup
--156.9 ps at SS, hold -35.6 ps at SS and -30.0 ps at FF) and the clock-tree slew passes in
-every mode and corner run. The four-state reset simulation first crashed Icarus on the sum
-memory model's name matching; with the model mended it passes at both levels (6 and 7
-control outputs known after reset). The scan checks, the shift simulations and the cell
-count on the final databases did not run in this pass.
+On the final netlists and databases of both levels:
+
+=========================  ==================================================================
+Script                     Result
+=========================  ==================================================================
+flat_timing.tcl            setup -156.9 ps (func and mbist, SS), -440.7 ps (tap, SS, from
+                           test_mode through a stage's datapath under the 941 ps crossing
+                           bound); hold -35.6 ps (SS), -30.0 ps (FF), -42.1 ps (shift, SS,
+                           with the test modes' new constraints)
+clock_slew.tcl             pass in every mode at SS and FF
+reset_sim.py               pass, 6 of 6 stage and 7 of 7 top control outputs known, after the
+                           memory model's mend (Icarus had crashed on it)
+count_cells.tcl            137,466 cells in all, 13.8% SLVT
+check_scan.tcl             pass, 32 chains, longest +0.05% over the mean, 161 lockup latches
+check_floorplan.tcl        pass at both levels, channels 5.96 to 6.01 um
+scan_wirelength.tcl        5.18% against 5% (top 6.59%, stage 4.68%)
+tests/scan/shift.py        32 of 32 chains deliver the pattern at both levels
+=========================  ==================================================================
 
 What went unchecked
 -------------------
 
 No ECO stage exists yet; the misses above are too large for one. The top was not routed
-with repair after the tree, nor with a fifth of the tracks held back. The flat timing
-of the test modes ran before the constraint change for part of the modes only.
+with repair after the tree, nor with a fifth of the tracks held back. Flat timing in
+capture and tap mode ran before the test modes' constraint change.

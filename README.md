@@ -33,19 +33,21 @@ rest on the memories' estimated power, since they have no characterised power.
 | Stage DRC, LVS, routing | clean | clean | runs/stage_first_signoff.rst |
 | Stage IR drop | at most 0.4% | 1.02% VDD, 0.99% VSS (estimate) | runs/stage_first_signoff.rst |
 | Top setup and hold | 0 ps | setup -156.9 ps (func, SS), hold -35.6 ps (func, SS), -30.0 ps (func, FF), -84.1 ps (shift and capture, FF) | runs/top_first_signoff.rst |
+| Top flattened with the stages | 0 ps | setup -156.9 ps (func, SS), -440.7 ps (tap, SS) | `scripts/flat_timing.tcl` |
 | Top DRC, LVS, routing | clean | clean (DRC on 104 of 520 sampled windows) | runs/top_first_signoff.rst |
 | Top IR drop, bumps on a 50 um grid | at most 2.0% | 8.96% VDD, 7.60% VSS (estimate) | runs/top_first_signoff.rst |
-| Placed cells, all levels | about 95,000 | 116,642 (4 x 22,075 + 28,342) | `scripts/count_cells.tcl`, runs/lanes.rst |
+| Placed cells, all levels | about 95,000 | 116,642 placed (4 x 22,075 + 28,342), 137,466 routed | `scripts/count_cells.tcl`, runs/lanes.rst |
 | Cells after routing, stage and top's own | (none) | 25,751 and 34,462 | the runs above |
-| SLVT share | at most 35% | 17.0% stage, 4.2% top | `reports/final.rpt` of each level |
+| SLVT share | at most 35% | 13.8% (17.0% stage, 4.2% top's own) | `scripts/count_cells.tcl` |
 | Stage shape and starting utilisation | 1.5:1, 52% | 1.517, 51.98% | `scripts/check_floorplan.tcl` |
 | Channels between stages | at most 12 um | 6 um | `scripts/check_floorplan.tcl` |
-| Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.02% whole chain | `scripts/check_scan.tcl` (placed) |
-| Scan stitching wirelength | under 5% of routed | 4.59% (placement estimate) | `scripts/scan_wirelength.tcl` |
+| Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.05% whole chain, +0.19% stage segment | `scripts/check_scan.tcl` |
+| Scan stitching wirelength | under 5% of routed | 5.18% (top 6.59%, stage 4.68%) | `scripts/scan_wirelength.tcl` |
+| Scan shift through every chain | every chain | 32 of 32 at both levels | `tests/scan/shift.py` |
+| Control outputs known after reset | every output | 6 of 6 stage, 7 of 7 top | `scripts/reset_sim.py` |
 
-The placed cell count is from commit f31a4a2. The scan figures were measured on the
-placed databases; `make signoff` runs the same checks and the shift simulation on the
-routed ones, which this session did not get to.
+The placed cell count is from commit f31a4a2. The other figures of the project's own
+scripts come from the final databases and netlists of the two runs above.
 
 ## Layout of the repository
 
@@ -100,9 +102,8 @@ that measured it. The main ones, in the order we mean to take them:
 - Repair after the tree at the top, which the next floorplan has to leave room for, and
   the slew of the input delay cells that only that repair would fix.
 - The cell count over the plan (runs/lanes.rst).
-- The scan checks, the shift simulations and the cell count have run only on the placed
-  databases. The reset simulation passes on the final netlists of both levels, after a
-  mend to the memory model on which Icarus crashed.
+- Scan stitching at 5.18% of the wirelength, over its 5%, because the chain order puts
+  every top flop before stage 0.
 
 One row is open because of the command itself. Its [[inserted]] table takes only ports,
 so the top's equivalence check counts the stages' 32 scan inputs, which the top's scan
