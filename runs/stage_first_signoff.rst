@@ -16,7 +16,7 @@ femtosecond, so the flow repeats at a fixed thread count.
 Results
 -------
 
-The run ends SIGNOFF FAIL with one failed and one open check. Everything else passes,
+The recorded run ends SIGNOFF FAIL with one failed and one open check. Everything else passes,
 drc included.
 
 =================================  ==================  ===============================
@@ -59,7 +59,8 @@ The gate-level bench fails in the stuck-bit MBIST test (``+test=mbist
 the block ``u_gen_lane_pair[1]``, so the memory model planted no fault and the expected
 MBIST failure never came. The model now compares names without the ``u_`` prefixes, and
 ``signoff run signoff/duckweed_stage.toml --only bench,gatesim`` then passed all 24 runs
-on both netlists.
+on both netlists. A full run after that mend ended SIGNOFF OPEN, with 27 checks passed and
+IR drop alone open.
 
 Mutant survivors
 ----------------
