@@ -12,8 +12,10 @@ The landed layout comes from the scripts of commit 20425f5 at 4 threads. Repair,
 placement, the tree, global and detailed routing ran step by step by hand, with the
 environment that flow.mk sets for the top, in development folders while the attempts
 below were judged. The global route ran from a scratch script whose commands are those of
-the committed script's path without repair. Finishing, GDS and the picture ran through
-make. A rebuild through make from a clean checkout has not been run. The sign-off run
+the committed script's path without repair; the committed ``global_route.tcl`` run
+afterwards on the same ``7_cts.odb`` gave a byte-identical ``8_grt.odb``. Finishing, GDS
+and the picture ran through make. A rebuild through make from a clean checkout has not
+been run. The sign-off run
 was::
 
     signoff run signoff/duckweed.toml -j 8
