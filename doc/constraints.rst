@@ -142,8 +142,9 @@ share one waveform and are timed together for setup. Their trees differ by some 
 at SS, so a hold check between them would ask for half a nanosecond of delay on every
 functional path between the domains. Neither mode needs it: in capture only one of the two
 clocks pulses in a cycle, and in shift the chains pass between them only through lockup
-latches, which hold the bit for half a cycle. Hold between the two clocks is therefore not
-checked in shift and capture. An earlier bound from tck to clk_fabric, for test mode into
+latches, which hold the bit for half a cycle. Hold between registers of the two clocks is
+therefore not checked in shift and capture. The scan inputs keep their hold check, since
+chain 0 begins on clk_fabric flops behind a port that is timed against clk_core. An earlier bound from tck to clk_fabric, for test mode into
 the fabric reset's bypass, matched no path of the routed top in any mode and was removed.
 
 Timer limits

@@ -83,9 +83,11 @@ if {!$test_clocks} {
   # In capture only one of clk_core and clk_fabric pulses in a cycle (interface
   # specification, Test mode and scan), so no path between them launches and captures on
   # one edge. In shift they meet only through lockup latches, which hold the bit for half
-  # a cycle. Their trees differ by some 550 ps at SS, so these hold checks are dropped.
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+  # a cycle. Their trees differ by some 550 ps at SS, so these hold checks are dropped
+  # between registers. The scan inputs keep theirs, since chain 0 begins on clk_fabric
+  # flops behind a port that is timed against clk_core.
+  set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_fabric]
+  set_false_path -hold -from [all_registers -clock clk_fabric] -to [get_clocks clk_core]
 }
 # RUNBIST request, and test mode where no case analysis holds it, into the core
 set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
