@@ -6,9 +6,14 @@ open_routed_checkpoint 9_drt
 set block [ord::get_db_block]
 
 # Parasitics
+# The SDC is read again on them, so that the port budgets count from the register that
+# sign-off takes as the mean. Chosen before them, that register's clock came 14 ps late
+# at FF, and sign-off found ten input registers 8 ps short of hold that this step had
+# closed.
 foreach corner [string tolower $::env(CORNERS)] {
   read_spef -corner $corner $build_dir/9_drt.spef
 }
+read_constraints_after_tree
 report_routed_step 9_eco_routed
 
 # Netlist before the repair
