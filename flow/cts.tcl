@@ -261,10 +261,8 @@ foreach entry $memory_clock_pins {
 connect_supply
 
 # Constraints against the tree
-# The parasitics come first, so that the port budgets count from the register nearest
-# the mean with the tree's own wires.
-estimate_parasitics -placement
 read_constraints_after_tree
+estimate_parasitics -placement
 report_routed_step 7_cts_tree
 save_checkpoint 7_cts_tree
 
