@@ -44,15 +44,19 @@ puts "Memory clock pins off the tree: [llength $memory_clock_pins]"
 # This also keeps out_valid, the one ungated register in the output region, off the
 # register tree, which it had stretched across the die.
 proc split_top_branches {block clock_net_name} {
-  set stages [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  # Only a level with partitions splits. The memories are blocks too, so the partitions
+  # are found by name, and the middle is taken over every macro, which at the top puts
+  # it over stage 1.
+  set stages [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::blocks ? $inst : [continue]}}]
   if {![llength $stages]} {
     return 0
   }
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
   set low 1e18
   set high -1e18
-  foreach stage $stages {
-    set low [expr {min($low, [[$stage getBBox] xMin])}]
-    set high [expr {max($high, [[$stage getBBox] xMax])}]
+  foreach macro $macros {
+    set low [expr {min($low, [[$macro getBBox] xMin])}]
+    set high [expr {max($high, [[$macro getBBox] xMax])}]
   }
   set middle [expr {($low + $high) / 2}]
 
