@@ -23,8 +23,9 @@ STAGE_VIEWS ?= build/duckweed_stage
 CHECK_MODES ?= func shift capture mbist tap
 CHECK_CORNERS ?= SS FF
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
-# flow.mk exports LEVEL for its own steps, so the checks name the top themselves
-FINAL_VIEWS := LEVEL=duckweed TOP_NETLIST=$(TOP_VIEWS)/final.v STAGE_NETLIST=$(STAGE_VIEWS)/final.v \
+# flow.mk exports LEVEL and SDC_FILE for its own steps, so the checks name the top
+# themselves and take each mode's SDC
+FINAL_VIEWS := LEVEL=duckweed SDC_FILE= TOP_NETLIST=$(TOP_VIEWS)/final.v STAGE_NETLIST=$(STAGE_VIEWS)/final.v \
   TOP_SPEF=$(TOP_VIEWS)/final.spef STAGE_SPEF=$(STAGE_VIEWS)/final.spef
 
 # Every level to GDS, then the sign-off command and the project's checks on the final
