@@ -27,6 +27,8 @@ counted before detailed routing.
    "top_second_pass, ICGx4 gates", "top, cts / gr", "+5.9 / -16.9", "-70.2", "-2.5", "0", "n/a", "not recorded", "5,761"
    "top_second_pass, stage after ECO", "stage, sign-off", "+12.0", "0", "+4.0", "0", "0", "25,816", "3,545"
    "top_second_pass", "top, sign-off", "+5.1", "0", "-7.9", "0", "0", "34,253", "5,741"
+   "third_pass", "stage, sign-off", "+7.3", "0", "+3.9", "0", "0", "25,776", "3,542"
+   "third_pass", "top, sign-off", "+5.9", "0", "-0.34", "0", "0", "34,240", "5,739"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five

@@ -11,17 +11,16 @@ full scan, MBIST and a JTAG TAP.
 ![Routed top level: ingress region, four stages, output region](runs/top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full
-sign-off run. The stage passes every check but IR drop. The top now passes setup, slew,
-clock skew, IR drop, DRC and LVS. It misses hold by 7.9 ps on ten input-port registers
-at FF, and the test modes' constraints cut one scan input's hold check
-(runs/top_second_pass.rst). The RTL is frozen as of commit 98b3534; later RTL
+sign-off run. The stage passes every check but IR drop. The top passes setup, slew,
+clock skew, IR drop, DRC and LVS, and misses hold by 0.34 ps on two input-port registers
+at FF (runs/third_pass.rst). The RTL is frozen as of commit 98b3534; later RTL
 changes need a reason recorded in runs/ (design specification, RTL freeze).
 
 ## Targets and results
 
-Each figure names the run that made it. Stage figures come from its second full sign-off
-run and top figures from the top's second, both in runs/top_second_pass.rst, and the
-bench figures from the sign-off command's bench check at both levels. Power and IR drop
+Each figure names the run that made it. Stage and top figures come from the third full
+sign-off run of each, in runs/third_pass.rst, and the bench figures from the sign-off
+command's bench check at both levels. Power and IR drop
 rest on the memories' estimated power, since they have no characterised power.
 
 | Target | Limit | Measured | Source |
@@ -30,22 +29,22 @@ rest on the memories' estimated power, since they have no characterised power.
 | Input-to-output latency | at most 18 cycles | 16 fresh, 17 recirculated | bench `+test=workload` |
 | Pass-through bus latency | at most 5 cycles | 5 | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100%, 100% (stage and top) | sign-off coverage check |
-| Stage setup and hold, every mode and corner | 0 ps | +12.0 ps (setup), +4.0 ps (hold) | runs/top_second_pass.rst |
-| Stage DRC, LVS, routing | clean | clean | runs/top_second_pass.rst |
-| Stage IR drop | at most 0.4% | 1.02% VDD, 0.99% VSS (estimate) | runs/top_second_pass.rst |
-| Top setup, every mode and corner | 0 ps | pass (worst at SS in every mode) | runs/top_second_pass.rst |
-| Top hold, every mode and corner | 0 ps | -7.9 ps at FF (10 endpoints), -1.2 ps at TT (2), input ports into their first registers | runs/top_second_pass.rst |
-| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 25.9 ps, 27.9 ps | runs/top_second_pass.rst |
-| Top flattened with the stages | 0 ps | setup -19.7 ps (func and mbist, SS), hold -1.8 ps (FF), tap mode open | `scripts/flat_timing.tcl` |
-| Top DRC, LVS, routing | clean | clean (DRC on sampled windows) | runs/top_second_pass.rst |
-| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.66% VDD, 1.84% VSS (estimate) | runs/top_second_pass.rst |
-| Placed cells, all levels | about 95,000 | 116,642 placed (4 x 22,075 + 28,342), 137,517 routed | `scripts/count_cells.tcl`, runs/lanes.rst |
-| Cells after routing, stage and top's own | (none) | 25,816 and 34,253 | the runs above |
-| SLVT share | at most 35% | 13.8% (17.0% stage, 4.4% top's own) | `scripts/count_cells.tcl` |
+| Stage setup and hold, every mode and corner | 0 ps | +7.3 ps (setup), +3.9 ps (hold) | runs/third_pass.rst |
+| Stage DRC, LVS, routing | clean | clean | runs/third_pass.rst |
+| Stage IR drop | at most 0.4% | 1.02% VDD, 0.99% VSS (estimate) | runs/third_pass.rst |
+| Top setup, every mode and corner | 0 ps | pass (worst at SS in every mode) | runs/third_pass.rst |
+| Top hold, every mode and corner | 0 ps | -0.34 ps at FF (2 endpoints), input ports into their first registers | runs/third_pass.rst |
+| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 27.8 ps, 28.3 ps | runs/third_pass.rst |
+| Top flattened with the stages | 0 ps | setup -18.7 ps (func and mbist, SS), -248.8 ps (tap, SS), hold -1.6 ps (FF) | `scripts/flat_timing.tcl` |
+| Top DRC, LVS, routing | clean | clean (DRC on sampled windows) | runs/third_pass.rst |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.66% VDD, 1.84% VSS (estimate) | runs/third_pass.rst |
+| Placed cells, all levels | about 95,000 | 116,642 placed (4 x 22,075 + 28,342), 137,344 routed | `scripts/count_cells.tcl`, runs/lanes.rst |
+| Cells after routing, stage and top's own | (none) | 25,776 and 34,240 | the runs above |
+| SLVT share | at most 35% | 13.9% (17.0% stage, 4.4% top's own) | `scripts/count_cells.tcl` |
 | Stage shape and starting utilisation | 1.5:1, 52% | 1.517, 51.98% | `scripts/check_floorplan.tcl` |
 | Channels between stages | at most 12 um | 6 um | `scripts/check_floorplan.tcl` |
 | Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.05% whole chain, +0.19% stage segment | `scripts/check_scan.tcl` |
-| Scan stitching wirelength | under 5% of routed | 5.16% (top 6.55%, stage 4.68%) | `scripts/scan_wirelength.tcl` |
+| Scan stitching wirelength | under 5% of routed | 5.17% (top 6.54%, stage 4.68%) | `scripts/scan_wirelength.tcl` |
 | Scan shift through every chain | every chain | 32 of 32 at both levels | `tests/scan/shift.py` |
 | Control outputs known after reset | every output | 6 of 6 stage, 7 of 7 top | `scripts/reset_sim.py` |
 
@@ -96,21 +95,18 @@ built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` 
 Every miss that a check reports stands in `signoff/pending` with its figure and the run
 that measured it. The main ones, in the order we mean to take them:
 
-- The top's last hold misses, ten input-port registers at FF by up to 7.9 ps. The ECO
-  step reads them as passing, and its own route and the final extraction move them by
-  up to 12 ps, so it needs a larger margin on those paths or a second round.
-- The test modes' hold cut between clk_core and clk_fabric, which also cuts the hold
-  check of scan_in[0] into the clk_fabric flops at the head of chain 0. It is to be
-  narrowed to register paths.
-- The stage's grid, at 1.02% against 0.4%. Development copies with M5 straps every
-  2.7 um, and with extra M5 straps over the memories, routed clean and read 0.54% and
-  0.48%; the rest sits in the north rows, 5 um from the last M6 strap.
+- The stage's grid, at 1.02% against 0.4%. A development grid with wide M5 over the
+  memories and M5 straps every 2.16 um is estimated at about 0.35% by a development
+  solver; it has not yet been measured by the sign-off command.
+- The top's last hold misses, two input-port registers at FF by 0.34 ps. Their port
+  buffers are BUFx2 rather than the delay cell, and the ECO's hold repair leaves them
+  alone even with an 8 ps margin.
 - Flat timing: the gate enable from recirc_valid against the mean arrival over all
-  levels (19.7 ps), one stage input at FF (1.8 ps), and test mode through a stage's
-  datapath in the tap mode (263.9 ps), which needs a register for test mode inside each
+  levels (18.7 ps), stage 0's inputs at FF (1.6 ps), and test mode through a stage's
+  datapath in the tap mode (248.8 ps), which needs a change to test mode inside each
   stage, an RTL change after the freeze.
 - The cell count over the plan (runs/lanes.rst).
-- Scan stitching at 5.16% of the wirelength, over its 5%, because the chain order puts
+- Scan stitching at 5.17% of the wirelength, over its 5%, because the chain order puts
   every top flop before stage 0.
 
 One row is open because of the command itself. Its [[inserted]] table takes only ports,
