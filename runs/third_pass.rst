@@ -102,7 +102,23 @@ the port cells were held, and 71 inputs carry such a buffer. The ECO now reads t
 hold checks within margin``. A development ECO with 8 ps of hold margin on the same routed top
 changed 1,184 cells and 2,282 nets, routed without a marker, and still left
 ``recirc_data[788]`` untouched at -0.28 ps in the flow's own timing, so a larger margin is
-not the fix. We have not found why the repair leaves these two paths alone.
+not the fix. We have not found why the repair leaves these two paths alone. A second
+development ECO put one HB1xp67 cell by hand before each endpoint that repair left within
+its 4 ps margin (nine of them, with ``insert_buffer`` and a name for each cell, since
+without one OpenROAD crashed in ``makeNewInstName``). It routed 750 nets without a marker
+and cleared both registers, but in the flow's timing of its final extraction a third of
+the same kind, ``recirc_data_q[859]``, read -0.36 ps, so neither ECO was adopted.
+
+======================================  ===========  ============  =================
+Development ECO on this pass's routed   Cells and    Hold at FF    Worst endpoint
+top (flow's timing of its final         nets         (flow)
+extraction)                             changed
+======================================  ===========  ============  =================
+As committed, 4 ps margin               402 / 732    -0.54 ps      recirc_data_q[12]
+8 ps margin                             1,184 /      -0.28 ps      recirc_data_q[788]
+                                        2,282
+4 ps margin and nine cells by hand      411 / 750    -0.36 ps      recirc_data_q[859]
+======================================  ===========  ============  =================
 
 Project checks
 --------------
