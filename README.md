@@ -97,10 +97,12 @@ that measured it. The main ones, in the order we mean to take them:
 
 - The stage's grid, at 1.02% against 0.4%. A development grid with wide M5 over the
   memories and M5 straps every 2.16 um is estimated at about 0.35% by a development
-  solver; it has not yet been measured by the sign-off command.
+  solver. Its detailed route kept one marker at the west edge, and the sign-off command
+  has not measured it (runs/third_pass.rst).
 - The top's last hold misses, two input-port registers at FF by 0.34 ps. Their port
   buffers are BUFx2 rather than the delay cell, and the ECO's hold repair leaves them
-  alone even with an 8 ps margin.
+  alone even with an 8 ps margin. Delay cells placed by hand cleared them in a
+  development ECO, and a third path of the same kind then read -0.36 ps.
 - Flat timing: the gate enable from recirc_valid against the mean arrival over all
   levels (18.7 ps), stage 0's inputs at FF (1.6 ps), and test mode through a stage's
   datapath in the tap mode (248.8 ps), which needs a change to test mode inside each
