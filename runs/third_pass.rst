@@ -91,8 +91,9 @@ Top verdict                         FAIL (stale rows)         FAIL (one stale ro
 The top's ``constrained`` check passed all 40 of its items, and the run's verdict was
 ``SIGNOFF FAIL`` only because the pending list it read still held the row for the scan
 input's hold, with ``nothing fails under the pending row duckweed:constrained: remove the
-row``. The row is removed. The top's open checks are then equiv (its ``tool:`` row), rtl,
-slack and levels, all of them pending.
+row``. The row is removed, and ``signoff run signoff/duckweed.toml --only constrained`` with the
+list brought up to date passed. The top's open checks are then equiv (its ``tool:`` row),
+rtl, slack and levels, all of them pending.
 
 The two hold misses left at the top are input ports into their first registers,
 ``recirc_data[12]`` and ``recirc_data[788]`` into ``u_ingress.recirc_data_q``. Their port
