@@ -26,6 +26,9 @@ proc block_view {block suffix} {
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# The stage's M5 straps over its memories. pdn_stage.tcl centres them on the macro.
+set strap_m5_stage_memory {-width 0.408 -spacing 0.072 -pitch 1.92}
+
 # Top-level M7 straps between the macros. The top's north pins keep off their tracks.
 set strap_m7 {-width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0}
 

@@ -20,10 +20,17 @@ add_pdn_connect -grid stage -layers {M2 M5}
 add_pdn_connect -grid stage -layers {M5 M6}
 
 # Memories
-# Their supply pins are M4 bars across the macro, reached by the M5 straps above.
+# Their supply pins are M4 bars across the macro, reached from wide M5 straps that join
+# the M6 straps. The IR analysis draws a macro's current from the middle of each bar, so
+# one strap of each rail runs just beside the macro's centre line.
+set memory_master [[lindex [instances_of fakeregfile_128x64] 0] getMaster]
+set memory_pair [expr {[dict get $strap_m5_stage_memory -width] + [dict get $strap_m5_stage_memory -spacing]}]
+set memory_offset [expr {fmod([microns [$memory_master getWidth]] / 2 - $memory_pair / 2, [dict get $strap_m5_stage_memory -pitch])}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memories -layer M5 {*}$strap_m5_stage_memory -offset [format %.3f $memory_offset]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
