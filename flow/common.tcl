@@ -26,7 +26,12 @@ proc block_view {block suffix} {
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# The stage's M5 straps over its memories. pdn_stage.tcl centres them on the macro.
+# The stage's own M5 straps and those over its memories. Every rail needs a stack to a
+# strap of its net within about a micron, and the rows at the west edge, where the input
+# buffers draw the most current and the route is most crowded, get two wide pairs in
+# their first 6 um. pdn_stage.tcl centres the memory straps on the macro.
+set strap_m5_stage {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 7.86}
+set strap_m5_stage_west {-width 0.216 -spacing 0.072 -pitch 3.3 -offset 0.3 -number_of_straps 2}
 set strap_m5_stage_memory {-width 0.408 -spacing 0.072 -pitch 1.92}
 
 # Top-level M7 straps between the macros. The top's north pins keep off their tracks.

@@ -94,11 +94,10 @@ foreach memory $memories {
   $memory setPlacementStatus FIRM
 }
 
-# Row pieces narrower than one M5 strap pitch are removed, because no strap would
-# reach their rails. The gaps beside the pairs are then left to routing.
+# Row pieces narrower than 5.6 um are removed, so that the gaps beside the pairs are
+# left to routing.
 set memory_halo 1.08
-set strap_reach [expr {[dict get $strap_m5 -pitch] + [dict get $strap_m5 -width] + [dict get $strap_m5 -spacing]}]
-cut_rows -halo_width_x $memory_halo -halo_width_y $memory_halo -row_min_width $strap_reach
+cut_rows -halo_width_x $memory_halo -halo_width_y $memory_halo -row_min_width 5.6
 check_macros $memory_halo
 puts [format "Memory row: %d memories, lane channels %.2f um, gaps %.2f um" \
   [llength $memories] $lane_channel $gap]
@@ -197,7 +196,9 @@ set middle [expr {[llength $others] / 2}]
 set south_order [concat [lsort -dictionary $scan_inputs] [lrange $others 0 [expr {$middle - 1}]] \
   clk_core [lrange $others $middle end] [lsort -dictionary $scan_outputs]]
 
-set blocked [strap_bands $strap_m5 $margin [expr {$margin + $core_width}]]
+set blocked [strap_bands $strap_m5_stage $margin [expr {$margin + $core_width}]]
+set west_end [expr {$margin + [dict get $strap_m5_stage_west -pitch] * [dict get $strap_m5_stage_west -number_of_straps]}]
+lappend blocked {*}[strap_bands $strap_m5_stage_west $margin $west_end]
 foreach memory $memories {
   set box [$memory getBBox]
   lappend blocked [list [expr {[microns [$box xMin]] - $memory_halo}] [expr {[microns [$box xMax]] + $memory_halo}]]

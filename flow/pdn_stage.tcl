@@ -13,10 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name stage -voltage_domains CORE -pins M6
 add_pdn_stripe -grid stage -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid stage -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid stage -layer M5 {*}$strap_m5
-add_pdn_stripe -grid stage -layer M6 {*}$strap_m6
+add_pdn_stripe -grid stage -layer M5 {*}$strap_m5_stage_west
+add_pdn_stripe -grid stage -layer M5 {*}$strap_m5_stage
+
+# The last pair's VDD strap stands partly north of the core, on the pitch, so that the
+# north-west input buffers are not 5 um of M5 from their nearest VDD pin.
+add_pdn_stripe -grid stage -layer M6 {*}$strap_m6 -allow_out_of_core
+
 add_pdn_connect -grid stage -layers {M1 M2}
-add_pdn_connect -grid stage -layers {M2 M5}
+
+# Stacks from the rails to the M5 straps are held to two cuts a level. A stack as wide
+# as the strap blocks five M3 tracks at every rail, and the global route overflowed.
+add_pdn_connect -grid stage -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid stage -layers {M5 M6}
 
 # Memories
