@@ -4,8 +4,10 @@ source [file dirname [info script]]/route_common.tcl
 
 open_routed_checkpoint 8_grt
 
+# The router also writes its markers after every iteration, to 9_drt_drc.rpt-N.rpt, so
+# that a run stopped by hand still shows where its last markers are.
 set drc_report $report_dir/9_drt_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $build_dir/9_drt_maze.log -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -output_maze $build_dir/9_drt_maze.log -verbose 1
 
 # Markers
 # The router writes one "violation type" entry for each marker it leaves.
