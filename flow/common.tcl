@@ -28,11 +28,17 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # The stage's own M5 straps and those over its memories. Every rail needs a stack to a
 # strap of its net within about a micron, and the rows at the west edge, where the input
-# buffers draw the most current and the route is most crowded, get two wide pairs in
+# buffers draw the most current and the route is most crowded, get two more pairs in
 # their first 6 um. pdn_stage.tcl centres the memory straps on the macro.
 set strap_m5_stage {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 7.86}
-set strap_m5_stage_west {-width 0.216 -spacing 0.072 -pitch 3.3 -offset 0.3 -number_of_straps 2}
+set strap_m5_stage_west {-width 0.216 -spacing 0.072 -pitch 3.3 -offset 3.6 -number_of_straps 1}
 set strap_m5_stage_memory {-width 0.408 -spacing 0.072 -pitch 1.92}
+
+# The pair at the core's west edge stays 0.12 um wide. The input nets whose buffers sit
+# some microns north of their pins run north in the edge's first 2 um, and with this
+# pair 0.216 um wide an M3 wire of one of them crossed its VSS stack in every detailed
+# route iteration from the 35th to the 53rd.
+set strap_m5_stage_edge {-width 0.12 -spacing 0.072 -pitch 3.3 -offset 0.3 -number_of_straps 1}
 
 # Top-level M7 straps between the macros. The top's north pins keep off their tracks.
 set strap_m7 {-width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0}

@@ -197,8 +197,9 @@ set south_order [concat [lsort -dictionary $scan_inputs] [lrange $others 0 [expr
   clk_core [lrange $others $middle end] [lsort -dictionary $scan_outputs]]
 
 set blocked [strap_bands $strap_m5_stage $margin [expr {$margin + $core_width}]]
-set west_end [expr {$margin + [dict get $strap_m5_stage_west -pitch] * [dict get $strap_m5_stage_west -number_of_straps]}]
-lappend blocked {*}[strap_bands $strap_m5_stage_west $margin $west_end]
+foreach strap [list $strap_m5_stage_edge $strap_m5_stage_west] {
+  lappend blocked {*}[strap_bands $strap $margin [expr {$margin + [dict get $strap -offset] + [dict get $strap -width]}]]
+}
 foreach memory $memories {
   set box [$memory getBBox]
   lappend blocked [list [expr {[microns [$box xMin]] - $memory_halo}] [expr {[microns [$box xMax]] + $memory_halo}]]

@@ -13,6 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name stage -voltage_domains CORE -pins M6
 add_pdn_stripe -grid stage -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid stage -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid stage -layer M5 {*}$strap_m5_stage_edge
 add_pdn_stripe -grid stage -layer M5 {*}$strap_m5_stage_west
 add_pdn_stripe -grid stage -layer M5 {*}$strap_m5_stage
 
