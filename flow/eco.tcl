@@ -45,6 +45,46 @@ if {$::env(TAP_MODE)} {
 }
 repair_hold_in_every_mode 4
 
+# Hold cells by hand
+# Hold repair gives up on a few input-port registers behind BUFx2 port buffers
+# (RSZ-0064), and the stage's timing view reads hold at its inputs up to 8 ps better
+# than flat timing does. Where a level has delay cells, each endpoint still inside its
+# margin at either corner gets one right before its pin: 10 ps at a partition's pin,
+# 4 ps elsewhere. The endpoints are listed first, since a later path search frees the
+# path ends.
+if {[llength $::env(HOLD_DELAY_CELLS)]} {
+  set hold_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
+  set short_ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 10.0 -group_path_count 5000 -endpoint_path_count 1] {
+    lappend short_ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach short_end $short_ends {
+    lassign $short_end pin slack
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set partition [expr {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS)}]
+    if {$slack >= ($partition ? 10.0 : 4.0)} {
+      continue
+    }
+    set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set setup [expr {[llength $setup_ends] ? [get_property [lindex $setup_ends 0] slack] : 1e6}]
+    if {$setup < 50.0} {
+      puts [format "No hold cell before %s: hold %.2f ps, setup %.1f ps" [get_full_name $pin] $slack $setup]
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name hold_eco_$count \
+      -net_name hold_eco_net_$count -location $location
+    incr count
+  }
+  puts "Hold cells by hand: $count"
+}
+
 # Legalisation of new and resized cells only
 # Every cell that repair left as it was is locked, so that detailed placement moves
 # only the new and resized ones and the routes of the rest stay valid.
