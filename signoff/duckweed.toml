@@ -80,10 +80,10 @@ names = ["fresh_data[1054]", "fresh_data[1055]", "fresh_data[1056]", "recirc_dat
 reason = "the action field of an input pass is ignored and written by the block (interface specification, Pass format and Action codes)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_stage*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement"
+reason = "the scan chains are stitched after placement, and the stages' scan inputs, which the stitching rewires, reach only their scan flops' SI pins"
 
 # The scan test bypasses the reset synchronisers, so in capture the resets are tester inputs
 [[timing.port]]
