@@ -2,7 +2,15 @@
 
 source [file dirname [info script]]/route_common.tcl
 
-open_routed_checkpoint 9_drt
+# Rounds
+# The first round starts from the routed database, the second from the first's. Nets
+# that the first round rerouted can come out longer than their old routes, and at the
+# stage seven of them then broke the slew limit by up to 65 ps, which only a second look
+# at the extracted result finds.
+set round $::env(ECO_ROUND)
+set source [expr {$round == 1 ? "9_drt" : "9_eco[expr {$round - 1}]"}]
+set target 9_eco$round
+open_routed_checkpoint $source
 set block [ord::get_db_block]
 
 # Parasitics
@@ -11,10 +19,10 @@ set block [ord::get_db_block]
 # at FF, and sign-off found ten input registers 8 ps short of hold that this step had
 # closed.
 foreach corner [string tolower $::env(CORNERS)] {
-  read_spef -corner $corner $build_dir/9_drt.spef
+  read_spef -corner $corner $build_dir/$source.spef
 }
 read_constraints_after_tree
-report_routed_step 9_eco_routed
+report_routed_step ${target}_routed
 
 # Netlist before the repair
 proc net_pins {block} {
@@ -101,7 +109,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $report_dir/9_eco_placement.rpt
+check_placement -verbose -report_file_name $report_dir/${target}_placement.rpt
 connect_supply
 
 # Wires of changed nets
@@ -137,20 +145,20 @@ foreach name [dict keys $changed] {
 }
 puts "ECO: [llength $moved] new, resized or moved cells, [dict size $changed] nets rerouted"
 if {![dict size $changed]} {
-  set channel [open $report_dir/9_eco.rpt w]
+  set channel [open $report_dir/$target.rpt w]
   puts $channel [format "%-22s %d" eco_cells 0]
   close $channel
-  save_checkpoint 9_eco
+  save_checkpoint $target
   exit
 }
 
-global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${target}_congestion.rpt
 
 # Detailed route of the changed nets
 # The router can stop on a pin that it finds without an access point (DRT-1231), on a
 # net that the ECO did not touch. At the stage this was a scan enable pin with no changed
 # cell within 3 um. Such a net loses its wires too, and the route runs again.
-set drc_report $report_dir/9_eco_drc.rpt
+set drc_report $report_dir/${target}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} error]
@@ -175,15 +183,15 @@ set channel [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
-set channel [open $report_dir/9_eco.rpt w]
+set channel [open $report_dir/$target.rpt w]
 puts $channel [format "%-22s %d" eco_cells [llength $moved]]
 puts $channel [format "%-22s %d" eco_nets [dict size $changed]]
 puts $channel [format "%-22s %d" router_markers $markers]
 close $channel
-puts [exec cat $report_dir/9_eco.rpt]
+puts [exec cat $report_dir/$target.rpt]
 
 if {$markers > 0} {
-  write_db $build_dir/9_eco_markers.odb
+  write_db $build_dir/${target}_markers.odb
   error "ECO route left $markers markers (see $drc_report)"
 }
-save_checkpoint 9_eco
+save_checkpoint $target

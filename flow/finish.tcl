@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/route_common.tcl
 
-open_routed_checkpoint 9_eco
+open_routed_checkpoint 9_eco2
 set block [ord::get_db_block]
 
 # Fill
