@@ -47,6 +47,54 @@ foreach inst [$block getInsts] {
 # step, hence the margin. A hold margin of 12 ps took 2,155 hold cells at the top.
 global_route -start_incremental
 repair_design_in_every_mode -slew_margin 15 -cap_margin 15
+
+# Long nets by hand
+# On a routed database repair_design judges a buffer by a wire estimate that it does
+# not have (EST-0027), so a net that the router took round the crowded pin bands can
+# stay over the slew limit. In the second round, each load still within 15% of the
+# limit gets a buffer halfway between its driver and itself. The limit is lowered for
+# the search and then set back.
+if {$round == 2} {
+  utl::redirectStringBegin
+  report_check_types -max_slew
+  set worst [utl::redirectStringEnd]
+  if {[regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $worst -> slew_limit]} {
+    set_max_transition [expr {0.85 * $slew_limit}] [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set violators [utl::redirectStringEnd]
+    set_max_transition $slew_limit [current_design]
+    set long_net_buffer BUFx4f_ASAP7_75t_L
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $violators] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set load [sta::sta_to_db_pin $pin]
+      set driver ""
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set from [$driver getBBox]
+      set to [$load getBBox]
+      set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}]
+      set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $dbu}]
+      puts [format "Long-net buffer before %s at %.2f %.2f" $name $x $y]
+      insert_buffer -buffer_cell $long_net_buffer -load_pins [list $pin] -buffer_name long_net_$count \
+        -net_name long_net_net_$count -location [list $x $y]
+      incr count
+    }
+    puts "Long-net buffers: $count"
+  }
+}
+
 repair_timing -setup -setup_margin 2
 if {$::env(TAP_MODE)} {
   repair_setup_in_tap_mode 2
