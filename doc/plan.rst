@@ -515,6 +515,16 @@ stage's M6 supply pins, with a strap of each rail beside the stage's centre line
 two memories of the ingress region have M5, M6 and M7 straps of their own. The top routes
 no signal on M7 over the stages.
 
+The stage's own grid has M1 and M2 rails, vertical M5 straps and horizontal M6 straps,
+and its supply pins are the M6 straps. A rail reaches M5 only through a stack one cut
+wide, so the stage has a pair of M5 straps every 2.16 um, which keeps a stack of each
+rail within about a micron of every cell, and two more pairs in the first 6 um of the
+west edge, where the input buffers draw the most current. Over each memory, M5 straps
+0.408 um wide every 1.92 um reach the macro's M4 supply bars, with a strap of each rail
+beside the macro's centre line. Sign-off reads 0.374% on VDD and 0.336% on VSS on this
+grid (runs/fourth_pass.rst), against 1.02% with straps every 5.4 um and none over the
+memories.
+
 The macros have no characterised power. We count each 128x64 at 3.0 mW, the 64x64 at
 2.0 mW and the 64x28 at 1.0 mW, which is 51 mW for the block. These are estimates, and the
 IR figures that use them are estimates too.

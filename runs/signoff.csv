@@ -29,4 +29,4 @@ duckweed_stage,power_mw,61.2398
 duckweed_stage,setup_slack_ns,0.007309
 duckweed_stage,synth_cells,18467
 duckweed_stage,timed_endpoints,47451
-duckweed_stage,wire_length_um,273060
+duckweed_stage,wire_length_um,280021
