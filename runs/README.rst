@@ -29,6 +29,10 @@ counted before detailed routing.
    "top_second_pass", "top, sign-off", "+5.1", "0", "-7.9", "0", "0", "34,253", "5,741"
    "third_pass", "stage, sign-off", "+7.3", "0", "+3.9", "0", "0", "25,776", "3,542"
    "third_pass", "top, sign-off", "+5.9", "0", "-0.34", "0", "0", "34,240", "5,739"
+   "fourth_pass, wide edge pair", "stage, gr", "+5.6", "0", "-1.6", "0", "1, route stopped", "25,158", "3,535"
+   "fourth_pass, narrow edge pair", "stage, gr", "+10.4", "0", "+2.4", "0", "n/a", "25,233", "3,544"
+   "fourth_pass, first ECO round", "stage, final report", "+1.1", "0", "+4.2", "0", "0", "25,267", "not recorded"
+   "fourth_pass", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five
