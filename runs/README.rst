@@ -33,6 +33,7 @@ counted before detailed routing.
    "fourth_pass, narrow edge pair", "stage, gr", "+10.4", "0", "+2.4", "0", "n/a", "25,233", "3,544"
    "fourth_pass, first ECO round", "stage, final report", "+1.1", "0", "+4.2", "0", "0", "25,267", "not recorded"
    "fourth_pass", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
+   "fourth_pass", "top, sign-off", "+7.9", "0", "+4.1", "0", "570, inside the stages' memories", "34,957", "5,798"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five

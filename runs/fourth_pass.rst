@@ -141,9 +141,86 @@ and SI on its own QN until the stitch, and adds taps and tie cells. With scan_en
 netlist against the synthesised one, which ``rtl`` passes. The row now gives that as the
 command's fault, with a reason that starts with ``tool:``.
 
+The top on the new stage
+------------------------
+
+The stage's south pins moved, so the top was built again through make from its
+floorplan on the stage's final views, with the two-round ECO and the hand hold cells.
+Its routed database read +15.3 ps of setup and -6.3 ps of hold at FF before the ECO.
+The first round added 477 hold buffers, and the hand step put 131 HB1xp67 cells before
+the endpoints that repair left; with the rest it changed 775 cells and 1,468 nets in 16
+minutes. The second round added 29 long-net buffers, mostly on stage 0's bus inputs,
+33 hold buffers and one more hand cell, 86 cells and 157 nets in all. Neither route left
+a marker, and neither stopped on a pin without an access point. The final report read
++9.1 ps of setup and +4.1 ps of hold with 34,957 cells.
+
+=================================  ====================  ============================
+Top sign-off                       Third pass            This pass
+=================================  ====================  ============================
+Setup, worst                       +5.9 ps               +7.9 ps (tap, SS)
+Hold, worst                        -0.34 ps at FF        +4.1 ps at FF
+                                   (2 endpoints)
+Port skew, clock-pin slew (TT)     27.8 ps, 28.3 ps      23.2 ps, 25.6 ps
+IR drop, VDD / VSS                 1.66% / 1.84%         1.64% / 1.83%
+DRC markers judged                 0                     570 (see below)
+Routed wirelength                  384,412 um            385,408 um
+Cells                              34,240                34,957
+Checks passed                      not recorded          25
+=================================  ====================  ============================
+
+The verdict line was ``SIGNOFF FAIL``, for three reasons. The slack check had nothing
+left under the pending row for the top's hold, which is now removed. The ``levels`` check
+read the stage's report from its first run of this pass, which had failed ``record``;
+the stage's run was then repeated in full with the renewed record. And ``drc`` failed::
+
+    fail rule/M4.S.2: 36 of 'Min. horizontal spacing between M4 : 40nm' at (132.31, 18.20) in duckweed ...
+    fail rule/M4.W.3: 534 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (137.91, 17.47) in duckweed ...
+
+Every one of the 570 markers lies inside the footprint of one of the 16 sum memories in
+the stages. The sign-off run says which black boxes it drew from their LEF pins: at the
+stage the sum memory, at the top only the two memories that the top places itself. The
+stage's new M5 straps over the memories land on their M4 supply bars through V4 arrays
+seven cuts wide, whose M4 enclosures merge into the bars where the bars are drawn. At
+the top the bars are missing, and the enclosures stand alone, too narrow and too close.
+The stage's own DRC, which draws the bars, passes. We list the item as the command's
+(``duckweed:drc``).
+
+Project checks
+--------------
+
+=========================  ==================================================================
+Script                     Result
+=========================  ==================================================================
+flat_timing.tcl            setup -23.5 ps (func and mbist, SS), -387.7 ps (tap, SS); hold
+                           passes in every mode, worst +2.4 ps at FF
+clock_slew.tcl             pass in every mode at SS and FF, worst 114.5 ps at SS
+reset_sim.py               pass at both levels
+count_cells.tcl            136,097 cells in all, 14.0% SLVT
+check_scan.tcl             pass at both levels
+check_floorplan.tcl        pass at both levels
+scan_wirelength.tcl        5.06% against 5% (top 6.66%, stage 4.51%)
+tests/scan/shift.py        32 of 32 chains deliver the pattern at both levels
+bumps comparison           signoff/duckweed.bumps.toml matches the top's grid
+=========================  ==================================================================
+
+The hand hold cells took the flattened hold at stage 0's inputs from -1.6 ps to a pass.
+The gate enable from ``recirc_valid`` still misses when flattened: there the port budget
+counts from a clock arrival of 526.1 ps at SS, which includes the stages' registers,
+against 490.6 ps in the top's own final report, where its slack is positive. The tap
+mode's miss grew from 248.8 ps to 387.7 ps. ``test_mode`` now reaches stage 3's pin at
+618 ps against 520 ps, through smaller buffers, since the top's tap-mode repair sees no
+timing arc into the stage on that pin; the miss needs the RTL change named in the
+README either way.
+
 What failed or went unchecked
 -----------------------------
 
-The grid's IR drop was read by sign-off only on this pass's build. The 0.216 um edge pair
-was never routed to its end. The claim that ``rtl``'s misses come from the scan step rests
-on the four runs above; we did not reduce the scan step further.
+The grid's IR drop was read by sign-off only on this pass's build, and the 0.216 um edge
+pair was never routed to its end. The claim that ``rtl``'s misses come from the scan step
+rests on the four runs above; we did not narrow the scan step down further. The DRC
+markers were placed inside the memories by their coordinates; we did not draw the
+memories' bars into the top's layout to show that they then vanish. The top's sign-off
+run of this pass was not repeated with the pending list brought up to date; the stage's
+was, and ``--only levels,slack`` on the top with the new list is in the next section of
+the run table. Flat timing and scan stitching still miss, and the cell count stays over
+the plan.

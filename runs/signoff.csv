@@ -2,19 +2,19 @@ name,figure,value
 duckweed,bench_bus_latency_cycles,5
 duckweed,bench_elements_per_kcycle,32000
 duckweed,bench_latency_cycles,17
-duckweed,cell_area_um2,5739.05
+duckweed,cell_area_um2,5797.61
 duckweed,core_area_um2,47811
 duckweed,die_area_um2,48926.8
 duckweed,excepted_endpoints,2884
 duckweed,exceptions,29
-duckweed,hold_slack_ns,-0.00034
+duckweed,hold_slack_ns,0.004081
 duckweed,max_delays_ns,0.941
 duckweed,period_ns,0.941176
-duckweed,power_mw,288.282
-duckweed,setup_slack_ns,0.005873
+duckweed,power_mw,289.512
+duckweed,setup_slack_ns,0.007909
 duckweed,synth_cells,23687
 duckweed,timed_endpoints,136076
-duckweed,wire_length_um,384412
+duckweed,wire_length_um,385408
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17

@@ -11,17 +11,18 @@ full scan, MBIST and a JTAG TAP.
 ![Routed top level: ingress region, four stages, output region](runs/top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full
-sign-off run. The stage passes every check but IR drop. The top passes setup, slew,
-clock skew, IR drop, DRC and LVS, and misses hold by 0.34 ps on two input-port registers
-at FF (runs/third_pass.rst). The RTL is frozen as of commit 98b3534; later RTL
-changes need a reason recorded in runs/ (design specification, RTL freeze).
+sign-off run. The stage passes every check. The top passes every timing, clock, IR drop,
+LVS and simulation check; its DRC and RTL comparison are open on the command's own
+limits, and flat timing and scan stitching miss their targets (runs/fourth_pass.rst).
+The RTL is frozen as of commit 98b3534; later RTL changes need a reason recorded in
+runs/ (design specification, RTL freeze).
 
 ## Targets and results
 
-Each figure names the run that made it. Stage and top figures come from the third full
-sign-off run of each, in runs/third_pass.rst, and the bench figures from the sign-off
-command's bench check at both levels. Power and IR drop
-rest on the memories' estimated power, since they have no characterised power.
+Each figure names the run that made it. Stage and top figures come from the fourth full
+sign-off run of each, in runs/fourth_pass.rst, and the bench figures from the sign-off
+command's bench check at both levels. Power and IR drop rest on the memories' estimated
+power, since they have no characterised power, and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,22 +30,22 @@ rest on the memories' estimated power, since they have no characterised power.
 | Input-to-output latency | at most 18 cycles | 16 fresh, 17 recirculated | bench `+test=workload` |
 | Pass-through bus latency | at most 5 cycles | 5 | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100%, 100% (stage and top) | sign-off coverage check |
-| Stage setup and hold, every mode and corner | 0 ps | +7.3 ps (setup), +3.9 ps (hold) | runs/third_pass.rst |
-| Stage DRC, LVS, routing | clean | clean | runs/third_pass.rst |
-| Stage IR drop | at most 0.4% | 1.02% VDD, 0.99% VSS (estimate) | runs/third_pass.rst |
-| Top setup, every mode and corner | 0 ps | pass (worst at SS in every mode) | runs/third_pass.rst |
-| Top hold, every mode and corner | 0 ps | -0.34 ps at FF (2 endpoints), input ports into their first registers | runs/third_pass.rst |
-| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 27.8 ps, 28.3 ps | runs/third_pass.rst |
-| Top flattened with the stages | 0 ps | setup -18.7 ps (func and mbist, SS), -248.8 ps (tap, SS), hold -1.6 ps (FF) | `scripts/flat_timing.tcl` |
-| Top DRC, LVS, routing | clean | clean (DRC on sampled windows) | runs/third_pass.rst |
-| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.66% VDD, 1.84% VSS (estimate) | runs/third_pass.rst |
-| Placed cells, all levels | about 95,000 | 116,642 placed (4 x 22,075 + 28,342), 137,344 routed | `scripts/count_cells.tcl`, runs/lanes.rst |
-| Cells after routing, stage and top's own | (none) | 25,776 and 34,240 | the runs above |
-| SLVT share | at most 35% | 13.9% (17.0% stage, 4.4% top's own) | `scripts/count_cells.tcl` |
+| Stage setup and hold, every mode and corner | 0 ps | +9.4 ps (setup), +4.3 ps (hold) | runs/fourth_pass.rst |
+| Stage DRC, LVS, routing | clean | clean | runs/fourth_pass.rst |
+| Stage IR drop | at most 0.4% | 0.374% VDD, 0.336% VSS (estimate) | runs/fourth_pass.rst |
+| Top setup, every mode and corner | 0 ps | +7.9 ps (tap, SS), +12.7 ps (func, SS) | runs/fourth_pass.rst |
+| Top hold, every mode and corner | 0 ps | +4.1 ps (FF) | runs/fourth_pass.rst |
+| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 23.2 ps, 25.6 ps | runs/fourth_pass.rst |
+| Top flattened with the stages | 0 ps | setup -23.5 ps (func and mbist, SS), -387.7 ps (tap, SS); hold +2.4 ps (FF) | `scripts/flat_timing.tcl` |
+| Top DRC, LVS, routing | clean | LVS and routing clean; DRC 570 markers, all inside the stages' memories (see below) | runs/fourth_pass.rst |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.64% VDD, 1.83% VSS (estimate) | runs/fourth_pass.rst |
+| Placed cells, all levels | about 95,000 | 116,642 placed (4 x 22,075 + 28,342), 136,097 routed | `scripts/count_cells.tcl`, runs/lanes.rst |
+| Cells after routing, stage and top's own | (none) | 25,285 and 34,957 | the runs above |
+| SLVT share | at most 35% | 14.0% (17.4% stage, 4.3% top's own) | `scripts/count_cells.tcl` |
 | Stage shape and starting utilisation | 1.5:1, 52% | 1.517, 51.98% | `scripts/check_floorplan.tcl` |
 | Channels between stages | at most 12 um | 6 um | `scripts/check_floorplan.tcl` |
 | Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.05% whole chain, +0.19% stage segment | `scripts/check_scan.tcl` |
-| Scan stitching wirelength | under 5% of routed | 5.17% (top 6.54%, stage 4.68%) | `scripts/scan_wirelength.tcl` |
+| Scan stitching wirelength | under 5% of routed | 5.06% (top 6.66%, stage 4.51%) | `scripts/scan_wirelength.tcl` |
 | Scan shift through every chain | every chain | 32 of 32 at both levels | `tests/scan/shift.py` |
 | Control outputs known after reset | every output | 6 of 6 stage, 7 of 7 top | `scripts/reset_sim.py` |
 
@@ -95,28 +96,25 @@ built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` 
 Every miss that a check reports stands in `signoff/pending` with its figure and the run
 that measured it. The main ones, in the order we mean to take them:
 
-- The stage's grid, at 1.02% against 0.4%. A development grid with wide M5 over the
-  memories and M5 straps every 2.16 um is estimated at about 0.35% by a development
-  solver. Its detailed route kept one marker at the west edge, and the sign-off command
-  has not measured it (runs/third_pass.rst).
-- The top's last hold misses, two input-port registers at FF by 0.34 ps. Their port
-  buffers are BUFx2 rather than the delay cell, and the ECO's hold repair leaves them
-  alone even with an 8 ps margin. Delay cells placed by hand cleared them in a
-  development ECO, and a third path of the same kind then read -0.36 ps.
-- Flat timing: the gate enable from recirc_valid against the mean arrival over all
-  levels (18.7 ps), stage 0's inputs at FF (1.6 ps), and test mode through a stage's
-  datapath in the tap mode (248.8 ps), which needs a change to test mode inside each
-  stage, an RTL change after the freeze.
-- The cell count over the plan (runs/lanes.rst).
-- Scan stitching at 5.17% of the wirelength, over its 5%, because the chain order puts
+- Flat timing. The gate enable from recirc_valid misses by 23.5 ps, because flattened the
+  port budget counts from a mean clock arrival that includes the stages' registers, 35 ps
+  later than the top's own at SS. Test mode through a stage's datapath in the tap mode
+  misses the 941 ps crossing bound by 387.7 ps and needs a change to test mode inside
+  each stage, an RTL change after the freeze.
+- Scan stitching at 5.06% of the wirelength, over its 5%, because the chain order puts
   every top flop before stage 0.
+- The cell count over the plan (runs/lanes.rst).
 
-One row is open because of the command itself. Its [[inserted]] table takes only ports,
-so the top's equivalence check counts the stages' 32 scan inputs, which the top's scan
-stitching rewires, as differences (`duckweed:equiv`, reason starting `tool:`). Tried again
-with signoff 1.6d, it still takes ports only. Until it can name them, the gate-level bench
-on the final netlist, which passes, and the shift simulation of `make signoff` stand in
-for that part of the comparison.
+Two rows are open because of the command itself, each with a reason starting `tool:`.
+
+- `duckweed:drc`. The top's DRC draws the LEF pins of the memories placed at the top but
+  not those of the sum memories inside the stage's GDS. The V4 enclosures under the
+  stage's memory straps then read as stand-alone M4, and all 570 markers lie inside those
+  memories' footprints. The stage's own DRC, which draws their pins, passes.
+- `duckweed:rtl`. The RTL comparison passes in full on the top's synthesised netlist, and
+  fails on 19 registers once the flops become scan flops, with scan_en held at 0. The
+  equivalence check between the synthesised and the final netlist passes, so the two
+  together stand in for the comparison, with the gate-level bench.
 
 The benches reach 100% of lines and branches at both levels and pass the mutant bars.
 Survivors at the top are a forwarding select right behind a pass on the same word, a
