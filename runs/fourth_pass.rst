@@ -57,14 +57,15 @@ Setup, hold (worst mode, corner)  +7.3 ps, +3.9 ps        +9.4 ps, +4.3 ps
 Port skew, clock-pin slew         not recorded            23.9 ps, 20.2 ps
 Routed wirelength                 273,060 um              280,021 um
 Cells                             25,776                  25,285
-Checks passed                     26 (IR open)            27 (record renewed after)
+Checks passed                     26 (IR open)            28, ``SIGNOFF PASS``
 ================================  ======================  ==========================
 
 The global route had no overflow before or after repair (+10.4 ps setup, +2.4 ps hold
 at FF). The first full sign-off of this grid failed ``electrical`` on seven slew misses
 of up to 65 ps, which the next section answers, and ``record`` on the wirelength, 2.5%
 over the recorded figure, which ``signoff run signoff/duckweed_stage.toml --only routing
---record`` renewed.
+--record`` renewed. The full run was then repeated on the same build and ended
+``SIGNOFF PASS duckweed_stage: 28 passed``.
 
 The routed ECO
 --------------
@@ -220,7 +221,7 @@ pair was never routed to its end. The claim that ``rtl``'s misses come from the 
 rests on the four runs above; we did not narrow the scan step down further. The DRC
 markers were placed inside the memories by their coordinates; we did not draw the
 memories' bars into the top's layout to show that they then vanish. The top's sign-off
-run of this pass was not repeated with the pending list brought up to date; the stage's
-was, and ``--only levels,slack`` on the top with the new list is in the next section of
-the run table. Flat timing and scan stitching still miss, and the cell count stays over
-the plan.
+run of this pass was not repeated in full with the pending list brought up to date.
+With the new list and the stage's passing report, ``signoff run signoff/duckweed.toml
+--only levels,slack`` passed both checks (99 of 99 slack items). Flat timing and scan
+stitching still miss, and the cell count stays over the plan.
