@@ -205,13 +205,13 @@ bumps comparison           signoff/duckweed.bumps.toml matches the top's grid
 =========================  ==================================================================
 
 The hand hold cells took the flattened hold at stage 0's inputs from -1.6 ps to a pass.
-The gate enable from ``recirc_valid`` still misses when flattened: there the port budget
+The gate enable from ``recirc_valid`` still misses when flattened. There its port budget
 counts from a clock arrival of 526.1 ps at SS, which includes the stages' registers,
 against 490.6 ps in the top's own final report, where its slack is positive. The tap
-mode's miss grew from 248.8 ps to 387.7 ps. ``test_mode`` now reaches stage 3's pin at
-618 ps against 520 ps, through smaller buffers, since the top's tap-mode repair sees no
-timing arc into the stage on that pin; the miss needs the RTL change named in the
-README either way.
+mode's miss grew from 248.8 ps to 387.7 ps. ``test_mode`` now leaves stage 3's first
+buffer at 618 ps against 520 ps, through smaller buffers at the top, since the top's
+tap-mode repair sees no timing arc into the stage on that pin. Either way the miss needs
+the RTL change named in the README.
 
 What failed or went unchecked
 -----------------------------
