@@ -223,5 +223,6 @@ markers were placed inside the memories by their coordinates; we did not draw th
 memories' bars into the top's layout to show that they then vanish. The top's sign-off
 run of this pass was not repeated in full with the pending list brought up to date.
 With the new list and the stage's passing report, ``signoff run signoff/duckweed.toml
---only levels,slack`` passed both checks (99 of 99 slack items). Flat timing and scan
+--only levels,slack`` passed both checks (99 of 99 slack items), and ``--only drc`` found
+the same 570 markers, now open under the new row. Flat timing and scan
 stitching still miss, and the cell count stays over the plan.
