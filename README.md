@@ -11,11 +11,11 @@ full scan, MBIST and a JTAG TAP.
 ![Routed top level: ingress region, four stages, output region](runs/top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full
-sign-off run. The stage is signed off (`SIGNOFF PASS`). The top passes every timing, clock, IR drop,
-LVS and simulation check; its DRC and RTL comparison are open on the command's own
-limits, and flat timing and scan stitching miss their targets (runs/fourth_pass.rst).
-The RTL is frozen as of commit 98b3534; later RTL changes need a reason recorded in
-runs/ (design specification, RTL freeze).
+sign-off run. The stage is signed off (`SIGNOFF PASS`). The top passes every timing,
+clock, IR drop, LVS and simulation check; its DRC and RTL comparison are open on the
+command's own limits, and flat timing and scan stitching miss their targets
+(runs/fourth_pass.rst). The RTL is frozen as of commit 98b3534; later RTL changes need a
+reason recorded in runs/ (design specification, RTL freeze).
 
 ## Targets and results
 
