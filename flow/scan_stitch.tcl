@@ -197,6 +197,8 @@ proc reach {net} {
 set sources {}
 set sinks {}
 set block_lengths {}
+set block_exits {}
+set chained_blocks {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set source [$block findBTerm "scan_in\[$chain\]"]
   lappend sources $source
@@ -211,6 +213,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength $block_pins] == 0} {
     lappend sinks [$block findBTerm "scan_out\[$chain\]"]
     lappend block_lengths 0
+    lappend block_exits ""
     continue
   }
   lappend sinks [lindex $block_pins 0]
@@ -225,6 +228,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       error "chain $chain enters [$inst getName] twice"
     }
     lappend visited $inst
+    if {$inst ni $chained_blocks} {
+      lappend chained_blocks $inst
+    }
     set master [[$inst getMaster] getName]
     set pin_name [[$pin getMTerm] getName]
     if {$pin_name ne "scan_in\[$chain\]"} {
@@ -248,7 +254,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       error "no segment $chain in the stitch report of $master"
     }
     incr length $segments($master,$chain)
-    set out [net_of [$inst findITerm "scan_out\[$chain\]"]]
+    set exit_pin [$inst findITerm "scan_out\[$chain\]"]
+    set out [net_of $exit_pin]
     set next [expr {$out eq "" ? {} : [reach $out]}]
     if {[llength $next] != 1} {
       error "chain $chain: [llength $next] ends after [$inst getName]/scan_out\[$chain\]"
@@ -259,6 +266,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "chain $chain leaves at [$pin getName]"
   }
   lappend block_lengths $length
+  lappend block_exits $exit_pin
 }
 
 # Segment lengths
@@ -315,26 +323,73 @@ foreach clock $clock_order {
   lappend units {*}[lsort -integer -index 0 $clock_units]
 }
 
-# Strips, one a chain in port order
-set pieces {}
-set position 0
-set carry 0
-foreach target $targets {
-  set piece {}
-  set count 0
-  set want [expr {$target - $carry}]
-  while {$count < $want && $position < [llength $units]} {
-    set unit [lindex $units $position]
-    lappend piece $unit
-    incr count [llength [lindex $unit 3]]
-    incr position
+# Output region
+# At a top the chain comes back from the last block through the flops east of the
+# blocks, so that it runs west to east with the data and ends under the output region.
+set east_edge ""
+foreach inst $chained_blocks {
+  set x [[$inst getBBox] xMax]
+  if {$east_edge eq "" || $x > $east_edge} {
+    set east_edge $x
   }
-  set carry [expr {$count - $want}]
-  lappend pieces $piece
 }
-if {$position != [llength $units]} {
-  error "[expr {[llength $units] - $position}] units left after cutting the chains"
+set ingress_units {}
+set output_units {}
+foreach unit $units {
+  if {$east_edge ne "" && [lindex $unit 0] > $east_edge} {
+    lappend output_units $unit
+  } else {
+    lappend ingress_units $unit
+  }
 }
+set output_count 0
+foreach unit $output_units {
+  incr output_count [llength [lindex $unit 3]]
+}
+
+# The output region is a narrow strip along the east edge, so its flops go in bands by
+# height to as few chains as their targets allow, from the last chain down, whose ports
+# lie furthest east. Spread over every chain, each chain climbed the strip and came back.
+set output_units [lsort -integer -index 1 $output_units]
+set output_targets [lrepeat $chains 0]
+set left $output_count
+for {set chain [expr {$chains - 1}]} {$chain >= 0 && $left > 0} {incr chain -1} {
+  set share [expr {min($left, [lindex $targets $chain])}]
+  lset output_targets $chain $share
+  incr left [expr {-$share}]
+}
+if {$left} {
+  error "$left output-region flops find no room in the chains' targets"
+}
+set ingress_targets [lmap target $targets output $output_targets {expr {$target - $output}}]
+puts "Output region: $output_count flops on [llength [lsearch -all -not -exact $output_targets 0]] chains"
+
+# Strips, one a chain in port order
+proc cut_strips {units targets} {
+  set pieces {}
+  set position 0
+  set carry 0
+  foreach target $targets {
+    set piece {}
+    set count 0
+    set want [expr {$target - $carry}]
+    while {$count < $want && $position < [llength $units]} {
+      set unit [lindex $units $position]
+      lappend piece $unit
+      incr count [llength [lindex $unit 3]]
+      incr position
+    }
+    set carry [expr {$count - $want}]
+    lappend pieces $piece
+  }
+  if {$position != [llength $units]} {
+    error "[expr {[llength $units] - $position}] units left after cutting the chains"
+  }
+  return $pieces
+}
+
+set pieces [cut_strips $ingress_units $ingress_targets]
+set output_pieces [cut_strips $output_units $output_targets]
 
 # Order within a strip
 # A snake north along its west half and south along its east half, then 2-opt and
@@ -488,87 +543,102 @@ foreach clock $scan_clocks {
 set summary {}
 set scan_length 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set source [lindex $sources $chain]
-  set sink [lindex $sinks $chain]
   set piece [lindex $pieces $chain]
-  if {![llength $piece]} {
+  set output_piece [lindex $output_pieces $chain]
+  if {![llength $piece] && ![llength $output_piece]} {
     error "chain $chain has no flops at this level"
   }
-  set entry [terminal_point $source]
-  set exit [terminal_point $sink]
-
-  # Port to first block link replaced
-  set net [$source getNet]
-  if {$net eq "NULL"} {
-    set net [new_net "scan_in\[$chain\]"]
-    $source connect $net
-  }
-  if {[string match *dbITerm* $sink]} {
-    note_driver [$sink getNet]
-    $sink disconnect
-  }
-
-  set piece_clocks {}
-  foreach clock $clock_order {
-    if {[lsearch -index 2 -exact $piece $clock] >= 0} {
-      lappend piece_clocks $clock
-    }
+  set chain_segments [list [list [lindex $sources $chain] [lindex $sinks $chain] $piece ""]]
+  if {[llength $output_piece]} {
+    lappend chain_segments [list [lindex $block_exits $chain] [$block findBTerm "scan_out\[$chain\]"] $output_piece _output]
   }
 
   set cells {}
   set latches 0
-  set point $entry
-  foreach clock $piece_clocks {
-    set clock_units [lsearch -all -inline -index 2 -exact $piece $clock]
-    foreach unit [order_units $clock_units $point $exit] {
-      foreach inst [lindex $unit 3] {
-        link $net [$inst findITerm SI]
-        set this [center [$inst getBBox]]
-        set scan_length [expr {$scan_length + [distance $point $this]}]
-        set point $this
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-          $output connect [new_net "[$inst getName]_scan"]
-        }
-        set net [$output getNet]
-        lappend cells $inst
+  foreach segment $chain_segments {
+    lassign $segment source sink piece suffix
+    set entry [terminal_point $source]
+    set exit [terminal_point $sink]
+
+    # Entry net
+    # Leaving a block, the block's scan_out takes a net of its own, and its old net,
+    # left without a driver, joins the port at the exit.
+    if {[string match *dbITerm* $source]} {
+      $source disconnect
+      set net [new_net "[[$source getInst] getName]_scan_out_$chain"]
+      $source connect $net
+    } else {
+      set net [$source getNet]
+      if {$net eq "NULL"} {
+        set net [new_net "scan_in\[$chain\]"]
+        $source connect $net
+      }
+    }
+    if {[string match *dbITerm* $sink]} {
+      note_driver [$sink getNet]
+      $sink disconnect
+    }
+
+    set piece_clocks {}
+    foreach clock $clock_order {
+      if {[lsearch -index 2 -exact $piece $clock] >= 0} {
+        lappend piece_clocks $clock
       }
     }
 
-    # Lockup latch on the run's root clock
-    # The segment's last latch stands beside the exit pin, so that the port path starts there.
-    set ends_segment [expr {$clock eq [lindex $piece_clocks end]}]
-    set site [expr {$ends_segment ? $exit : $point}]
-    lassign [add_latch scan_lockup_${chain}_$clock [dict get $clock_nets $clock] $site] latch output
-    link $net [$latch findITerm D]
-    set scan_length [expr {$scan_length + [distance $point [center [$latch getBBox]]]}]
-    set point [center [$latch getBBox]]
-    set net $output
-    incr latches
-  }
+    set point $entry
+    foreach clock $piece_clocks {
+      set clock_units [lsearch -all -inline -index 2 -exact $piece $clock]
+      foreach unit [order_units $clock_units $point $exit] {
+        foreach inst [lindex $unit 3] {
+          link $net [$inst findITerm SI]
+          set this [center [$inst getBBox]]
+          set scan_length [expr {$scan_length + [distance $point $this]}]
+          set point $this
+          set output [$inst findITerm QN]
+          if {[$output getNet] eq "NULL"} {
+            $output connect [new_net "[$inst getName]_scan"]
+          }
+          set net [$output getNet]
+          lappend cells $inst
+        }
+      }
 
-  # Exit
-  if {[string match *dbITerm* $sink]} {
-    $sink connect $net
-  } else {
-    set port_net [$sink getNet]
-    if {$port_net eq "NULL"} {
+      # Lockup latch on the run's root clock
+      # The segment's last latch stands beside the exit pin, so that the port path starts there.
+      set ends_segment [expr {$clock eq [lindex $piece_clocks end]}]
+      set site [expr {$ends_segment ? $exit : $point}]
+      lassign [add_latch scan_lockup_${chain}_$clock$suffix [dict get $clock_nets $clock] $site] latch output
+      link $net [$latch findITerm D]
+      set scan_length [expr {$scan_length + [distance $point [center [$latch getBBox]]]}]
+      set point [center [$latch getBBox]]
+      set net $output
+      incr latches
+    }
+
+    # Exit
+    if {[string match *dbITerm* $sink]} {
       $sink connect $net
     } else {
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend orphans [[$iterm getInst] getName]
-          $iterm disconnect
+      set port_net [$sink getNet]
+      if {$port_net eq "NULL"} {
+        $sink connect $net
+      } else {
+        foreach iterm [$port_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend orphans [[$iterm getInst] getName]
+            $iterm disconnect
+          }
         }
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+        odb::dbNet_destroy $net
       }
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
-      odb::dbNet_destroy $net
     }
+    set scan_length [expr {$scan_length + [distance $point $exit]}]
   }
-  set scan_length [expr {$scan_length + [distance $point $exit]}]
   lappend summary [list $chain [llength $cells] $latches [expr {[llength $cells] % 2}] \
     [lindex $block_lengths $chain]]
 }
