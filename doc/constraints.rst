@@ -114,8 +114,28 @@ Exceptions
 ----------
 
 There are no clock groups, no multicycle paths and no false path inside one clock. Each
-crossing and each asynchronous input is bounded by ``set_max_delay -ignore_clock_latency``
-at the specification's max_delay_ns, with ``set_false_path -hold``.
+crossing and each asynchronous input is bounded by ``set_max_delay -ignore_clock_latency``,
+with ``set_false_path -hold``. The bounds come in two sizes, and the specification's
+max_delay_ns of 10.0 ns is the ceiling on both.
+
+Synchronised crossings and resets take 941 ps, one clk_core period and the shortest in the
+design. The handshake request and acknowledge, core-ready, and the MBIST request and done
+are levels that pass a two-flop synchroniser. With the source-to-first-stage path inside
+one clk_core period, the qualified payload that travels beside a level (the request
+fields and the response) settles at its destination at least one destination cycle
+before the synchronised level lets it be taken. The resets assert asynchronously and are
+released through their own synchronisers. The same bound keeps their assertion inside one
+cycle everywhere in the domain.
+
+The static TAP signals take 10,000 ps, one scan clock period. test_mode changes at
+Update-IR and is first used at the first scan clock of the test, at least one scan period
+later. The MBIST status word is stable while done is high, and the tester reads it only
+after done has passed its synchroniser (interface specification, Clock-domain crossings).
+Neither signal is sampled while it changes, so a longer path costs nothing but must
+still settle within the period. The bound names the registers (``test_mode`` in the TAP,
+``mbist_status[0]`` to ``mbist_status[18]`` in the MBIST controller) and overrides the
+941 ps bound between tck and clk_core for them alone. In func and mbist, case analysis
+holds test_mode, so only the tap mode times it.
 
 =============================  =====================  ===============  =============================================
 From                           To                     Modes            Reason
@@ -130,9 +150,11 @@ clk_core                       clk_fabric             func, mbist,     Handshake
                                                       tap              synchronisers
 clk_fabric                     clk_core               func, mbist,     Handshake request with its held payload
                                                       tap
-tck                            clk_core               all              RUNBIST request, and test mode in the tap mode
-clk_core                       tck                    all              MBIST done and the status word that it
-                                                                       qualifies
+tck                            clk_core               all              RUNBIST request, through a synchroniser
+clk_core                       tck                    all              MBIST done, through a synchroniser
+test_mode register (tck)       clk_core               all              Static, 10 ns, as above
+mbist_status registers         tck                    all              Static, 10 ns, as above
+(clk_core)
 =============================  =====================  ===============  =============================================
 
 The asynchronous and idle pins also have a zero port delay. It gives the timer a launch or

@@ -2,6 +2,67 @@
 
 source /opt/signoff/sdc.tcl
 
+# Port reference
+# The port budgets are the top's contract at its ports, so they count from the mean clock
+# arrival of the top's own registers. A flat session, which links the partitions'
+# netlists, names them in ::flat_partitions, and their registers are left out of the
+# mean. Elsewhere the partitions are timing views and hold no registers.
+proc port_reference {clock} {
+  if {![info exists ::flat_partitions]} {
+    return [at_mean_arrival $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set own [dict create]
+  set times [dict create]
+  dict for {pin corners} $pins {
+    set instance [lindex [split [sta::get_full_name $pin] /] 0]
+    if {$instance in $::flat_partitions} {
+      continue
+    }
+    dict set own $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set best ""
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    error "port_reference: no register of the top's own on $name is reached upright"
+  }
+  return [list -clock $name -reference_pin $best]
+}
+
+# Registers by name
+proc named_registers {pattern} {
+  set found {}
+  foreach register [all_registers -cells] {
+    if {[string match $pattern [get_full_name $register]]} {
+      lappend found $register
+    }
+  }
+  if {![llength $found]} {
+    error "no register matches $pattern"
+  }
+  return $found
+}
+
 # Every input and output of an interface takes the same budget, from the mean arrival
 proc interface_budget {outside ports budget} {
   set inputs [get_ports $ports -filter "direction == input"]
@@ -17,7 +78,7 @@ proc interface_budget {outside ports budget} {
 }
 
 # clk_core
-set core_outside [at_mean_arrival clk_core]
+set core_outside [port_reference clk_core]
 if {$test_clocks} {
   # In test mode the reset synchronisers are bypassed, and the tester drives the resets
   # like any other input.
@@ -30,7 +91,7 @@ if {$test_clocks} {
 }
 
 # clk_fabric
-set fabric_outside [at_mean_arrival clk_fabric]
+set fabric_outside [port_reference clk_fabric]
 if {$test_clocks} {
   interface_budget $fabric_outside {ahb_* rst_fabric_n} 4000
 } else {
@@ -40,7 +101,7 @@ if {$test_clocks} {
 # tck
 # TDO changes on the falling edge and the next device samples it on the rising edge, so
 # the chip's 9 ns leave half a cycle less 9 ns inside.
-set tck_outside [at_mean_arrival tck]
+set tck_outside [port_reference tck]
 interface_budget $tck_outside {tms tdi tdo} 9000
 
 # Asynchronous inputs
@@ -89,9 +150,16 @@ if {!$test_clocks} {
   set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_fabric]
   set_false_path -hold -from [all_registers -clock clk_fabric] -to [get_clocks clk_core]
 }
-# RUNBIST request, and test mode where no case analysis holds it, into the core
+# RUNBIST request into the core, and MBIST done into the TAP
 set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
-# MBIST done and the status word that it qualifies, into the TAP
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
+
+# Static TAP signals
+# test_mode changes at Update-IR and is first used at the first scan clock of the test,
+# and the status word is read only after done has been seen through its synchroniser.
+# Each therefore has one scan clock period. Where case analysis holds test_mode, the
+# bound has no path.
+set_max_delay 10000 -ignore_clock_latency -from [named_registers {test_mode$*}] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [named_registers {mbist_status\[*\]$*}] -to [get_clocks tck]
