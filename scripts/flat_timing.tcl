@@ -247,6 +247,9 @@ proc load_session {settings} {
   # read once: a second read under -path adds to the first.
   read_parasitics $settings
   set ::clock_tree_built [expr {[dict get $settings clocks] eq "propagated"}]
+  if {[dict get $settings level] eq "duckweed"} {
+    set ::flat_partitions $::stage_instances
+  }
   set sdc [dict get $settings sdc]
   strictly "SDC $sdc" {read_sdc $sdc}
   if {$::clock_tree_built} {
@@ -327,15 +330,51 @@ proc time_session {} {
     dict set slacks $check [list $worst [total_negative_slack -$side]]
     report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $stem.$check.rpt
   }
-  return [list $name $settings $slacks $unchecked]
+  return [list $name $settings $slacks $unchecked [partition_arrivals $settings]]
+}
+
+# Mean clock arrival by partition
+# The top's tree is to deliver each stage's clock early by the stage's own insertion
+# delay, so that the stages' registers see clk_core when the top's own do.
+proc partition_arrivals {settings} {
+  if {[dict get $settings level] ne "duckweed" || [dict get $settings clocks] ne "propagated"} {
+    return {}
+  }
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set times [dict create]
+  dict for {pin corners} $pins {
+    set instance [lindex [split [sta::get_full_name $pin] /] 0]
+    set part [expr {$instance in $::stage_instances ? $instance : "top"}]
+    dict for {corner time} $corners {
+      dict lappend times $part $time
+    }
+  }
+  if {![dict exists $times top]} {
+    error "no register of the top's own on clk_core"
+  }
+  set lines {}
+  set top_mean [expr {[tcl::mathop::+ {*}[dict get $times top]] / [llength [dict get $times top]]}]
+  foreach part [concat top $::stage_instances] {
+    if {![dict exists $times $part]} {
+      error "no register of $part on clk_core"
+    }
+    set values [dict get $times $part]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "clk_core arrival %-9s %6d registers, mean %7.1f ps, %+6.1f ps against the top" \
+      $part [llength $values] [expr {$mean * 1e12}] [expr {($mean - $top_mean) * 1e12}]]
+  }
+  return $lines
 }
 
 if {[catch {time_session} result]} {
   puts "FAIL flat_timing: $result"
   exit 1
 }
-lassign $result name settings slacks unchecked
+lassign $result name settings slacks unchecked arrivals
 puts "flat_timing [inputs_line $settings]"
+foreach line $arrivals {
+  puts "flat_timing $name: $line"
+}
 lassign [dict get $slacks setup] setup_wns setup_tns
 lassign [dict get $slacks hold] hold_wns hold_tns
 puts [format "flat_timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
