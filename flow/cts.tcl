@@ -267,6 +267,86 @@ connect_supply
 # Constraints against the tree
 read_constraints_after_tree
 estimate_parasitics -placement
+
+# Partition clock pins
+# The tree builder left each stage's clock pin 30 to 70 ps later at SS than the plan,
+# which has the stage's registers see the clock when the top's own do. Each pin moves up
+# its chain of single-load tree buffers to the net nearest its target, the top's mean
+# register arrival less the stage's mean insertion delay. That delay is taken midway
+# between the two clock tree paths of the stage's SS view, 3 to 15 ps under the means
+# measured flat.
+proc view_insertion {master} {
+  set channel [open [block_view $master .ss.lib]]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> delay]} {
+      error "no $kind rise in the SS view of $master"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+proc rise_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 0] clk_core]
+  set corner [expr {[dict exists $times ss] ? "ss" : [lindex [dict keys $times] 0]}]
+  return [expr {[dict get $times $corner] * 1e12}]
+}
+
+proc retarget_partition_clocks {block} {
+  set mean [mean_clock_arrival clk_core ss]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::blocks} {
+      continue
+    }
+    set pin [$inst findITerm clk_core]
+    set target [expr {$mean - [view_insertion $master]}]
+    set net [$pin getNet]
+    set driver [driver_of_net $net]
+    set best $net
+    set best_off [expr {abs([rise_arrival [$driver findITerm Y]] - $target)}]
+    set chain {}
+    while {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+      set driver [driver_of_net $net]
+      if {$driver eq ""} {
+        break
+      }
+      set off [expr {abs([rise_arrival [$driver findITerm Y]] - $target)}]
+      if {$off < $best_off} {
+        set best $net
+        set best_off $off
+      }
+    }
+    set before [rise_arrival $pin]
+    if {$best ne [$pin getNet]} {
+      set old [$pin getNet]
+      $pin disconnect
+      $pin connect $best
+      while {$old ne $best && [llength [$old getITerms]] == 1} {
+        set buffer [driver_of_net $old]
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $next
+      }
+      incr moved
+    }
+    puts [format "%s/clk_core: target %.1f ps, was %.1f ps, now on %s" [$inst getName] $target $before [$best getName]]
+  }
+  return $moved
+}
+
+if {[retarget_partition_clocks $block]} {
+  estimate_parasitics -placement
+}
 report_routed_step 7_cts_tree
 save_checkpoint 7_cts_tree
 
