@@ -118,6 +118,21 @@ for its port budgets, and only once: a second read under ``-path`` adds to the f
 instead of replacing it. On the placed views with parasitics estimated from placement,
 reading them after the SDC gave the same slacks.
 
+The session reads the top's own SDC, with one difference. The port budgets are the top's
+contract at its ports, and every register at a port is the top's, so the top's sign-off
+counts them from the mean clock arrival of the top's own registers. Flattened, the
+stages' 19,308 registers would join that mean, and on the fourth pass they moved the
+reference by 35 ps at SS, which reads as a miss at the ports that the top does not have.
+The script therefore names the stage instances to the SDC (``::flat_partitions``), whose
+``port_reference`` then leaves their registers out of the mean. In any other session the
+stages are timing views with no registers, and ``port_reference`` is the sign-off
+command's ``at_mean_arrival``.
+
+With propagated clocks, the script also prints the mean clk_core arrival of the top's own
+registers and of each stage's, and each stage's difference from the top. The plan has the
+top's tree deliver each stage's clock early by the stage's own insertion delay, so the
+differences show how well the tree met that plan.
+
 In shift, the case analysis holds each clock gate's test enable high, and OpenSTA then
 takes the ICG's conditional falling arc alone, so no rising edge passes the gate. The
 script therefore reads a copy of the sequential Liberty without the ICG cells'
