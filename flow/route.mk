@@ -27,7 +27,8 @@ gds: $(OUT)/final.gds
 views: $(addprefix $(OUT)/views/$(LEVEL),.lef .v .spef .chains $(addsuffix .lib,$(addprefix .,$(VIEW_CORNERS))) \
   $(addsuffix .sdc,$(addprefix .,$(MODES_$(LEVEL)))))
 timing: $(foreach mode,$(MODES_$(LEVEL)),$(OUT)/reports/final_$(mode).rpt)
-route-image: $(OUT)/reports/final.png
+PLACEMENT_PICTURE_duckweed := $(OUT)/reports/final_placement.png
+route-image: $(OUT)/reports/final.png $(PLACEMENT_PICTURE_$(LEVEL))
 
 $(OUT)/7_cts.odb: $(OUT)/6_dpl.odb $(ROUTED_BLOCK_VIEWS) $(FLOW_DIR)/cts.tcl $(ROUTE_SCRIPTS)
 	$(call run_step,7_cts,$(ROUTE_OPENROAD) $(FLOW_DIR)/cts.tcl)
@@ -83,6 +84,13 @@ $(OUT)/reports/final_%.rpt: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/timin
 $(OUT)/reports/final.png: $(OUT)/final.gds $(FLOW_DIR)/picture.py
 	$(call run_step,final_image,env PICTURE_GDS=$(OUT)/final.gds PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) \
 	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/picture.py)
+
+# Placement of the top with its partitions' cells, one colour a region
+$(OUT)/reports/final_placement.png: $(OUT)/final.odb $(FLOW_DIR)/placement_boxes.tcl $(FLOW_DIR)/placement_picture.py
+	$(call run_step,placement_boxes,env PICTURE_DATABASE=$(OUT)/final.odb PICTURE_BOXES=$(OUT)/reports/final_placement.txt \
+	  PICTURE_BLOCK_DATABASES="$(foreach block,$(BLOCKS),$(block) $(BUILD_ROOT)/$(block)/final.odb)" $(OPENROAD) $(FLOW_DIR)/placement_boxes.tcl)
+	$(call run_step,placement_image,env PICTURE_BOXES=$(OUT)/reports/final_placement.txt PICTURE=$@ PICTURE_WIDTH=1000 \
+	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/placement_picture.py)
 
 # A hardened block's routed views come from its own run
 define routed_block_views
