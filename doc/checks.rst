@@ -18,7 +18,9 @@ Script                             What it checks                             Fi
                                    stages' own netlists linked in             mode and corner
 ``scripts/clock_slew.tcl``         Slew at every clock tree pin against the   Worst slew by kind of pin, pins
                                    SDC's and the Liberty's limit              over their limit, the limit used
-``scripts/count_cells.tcl``        SLVT cells at most 35% of all cells        SLVT share by level and in total
+``scripts/count_cells.tcl``        Routed cells within 3% of the planned      Cells of each level by kind, the
+                                   size, no cell without a load, SLVT cells   total against the plan, SLVT share
+                                   at most 35%
 ``scripts/check_floorplan.tcl``    Outline, memories, stage row and pins      Misses of the floorplan rules
                                    against the floorplan rules
 ``scripts/check_scan.tcl``         Chains traced from the database: count,    Chains, flops, longest chain and
@@ -149,14 +151,22 @@ Liberty: 320 ps on cell inputs and as the libraries' default on outputs. The mem
 Liberty sets no limit on their clock pins, and the script lists those pins as having
 none.
 
-SLVT share
-----------
+Cell count and SLVT share
+-------------------------
 
-``scripts/count_cells.tcl`` counts the cells of each level's database, leaving out
-memories, blocks, taps and fill, and multiplies the stage by its four copies. It prints
-the SLVT share of each level and of the design, and fails when the design's share is
-above 35%. The final run points ``STAGE_DATABASE`` and ``TOP_DATABASE`` at the levels'
-``final.odb``, from which the final netlists are written.
+``scripts/count_cells.tcl`` counts the cells of each level's database by kind, leaving
+out memories and blocks and listing taps and fill apart, and multiplies the stage by its
+four copies. The kinds and the planned size are those of the design specification
+(section Cell budget), which the script holds as a table. It fails when the total is
+more than 3% above the planned size (``PLANNED_CELLS`` overrides it), when any cell
+drives nothing, or when the design's SLVT share is above 35%. It also prints the tie
+cells that duplicate another tie on the same instance's pins. The final run points
+``STAGE_DATABASE`` and ``TOP_DATABASE`` at the levels' ``final.odb``, from which the
+final netlists are written.
+
+We saw it fail on two bad inputs made from the fourth pass's databases: with
+``PLANNED_CELLS=125000`` it read +8.9%, and with 1,200 unloaded buffers added to a copy
+of the stage it read 140,897 cells (+3.6%) and 1,200 cells that drive nothing.
 
 Floorplan and scan
 ------------------

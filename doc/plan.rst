@@ -35,7 +35,7 @@ Sum memories per stage             LANES / 2         4
 Macros in the block                2 x LANES + 2     18
 =================================  ================  ================
 
-``LANES`` is fixed after the first synthesis of both levels, as described under Cell
+``LANES`` was fixed at 8 after the first synthesis of both levels, as described under Cell
 budget.
 
 Data flow and pipeline
@@ -333,9 +333,9 @@ four stages with different delays. A lockup latch also stands wherever a chain p
 between clk_core and clk_fabric flops.
 
 The 32 segments of a stage differ by one flop at most, so chain lengths differ only by the
-top segments, which are balanced as well. As a planning estimate, if a quarter of the
-95,000 cells are flops, each chain holds about 740 flops, and one load takes about 7.4 us
-at 100 MHz.
+top segments, which are balanced as well. The fourth pass holds 28,493 scan flops (Cell
+budget), so each chain holds about 890 flops, and one load takes about 8.9 us at
+100 MHz.
 
 The ASAP7 scan flops (SDFH) have only an inverted output, so the chains invert. The chain
 map records the inversion along each chain.
@@ -532,21 +532,96 @@ IR figures that use them are estimates too.
 Cell budget
 -----------
 
-=======================  =============  ======  ========  ===============
-Level                    Own cells      Copies  Total     Ceiling
-=======================  =============  ======  ========  ===============
-``duckweed_stage``       20,000         4       80,000    40,000
-``duckweed``             15,000         1       15,000    30,000
-Block                                           95,000
-=======================  =============  ======  ========  ===============
+We count the routed cells of each level by kind with ``scripts/count_cells.tcl``. The
+table gives the counts of the fourth full pass (runs/fourth_pass.rst), and the block
+column counts four stages and the top's own cells. Taps and fill are physical cells
+only, and we list them apart. Neither level holds decap cells.
 
-The ceilings in the sign-off limits are twice each level's estimate, because synthesis
-settings alone can move the count by half. They bound the count but do not hold the
-block to its size. After the first synthesis of both levels, a project script measures
-the placed count of each level against the planned 95,000, and ``LANES`` is set to the
-value of 6, 8 or 10 whose total lies nearest it. The measured counts and the decision are
-recorded in runs/, in the table of runs and in the record of the run that decided it.
-All figures in this section are planning estimates until then.
+==========================  ========  ========  ========  ========
+Kind                        Stage     Top       Block     Planned
+==========================  ========  ========  ========  ========
+Scan flops                  4,791     9,329     28,493    28,493
+Other flops                 0         23        23        23
+Q inverters into flops      1,965     3,228     11,088    11,088
+Other Q inverters           2,090     3,485     11,845    11,845
+Input port buffers          1,685     2,832     9,572     9,572
+Output port buffers         1,670     1,703     8,383     8,383
+Hold cells                  2,584     4,112     14,448    14,448
+Hand hold cells             0         132       132       132
+Clock tree cells            562       1,002     3,250     3,250
+Clock gates                 7         7         35        35
+Lockup latches              32        33        161       161
+Tie cells                   0         153       153       88
+Repair buffers              574       1,937     4,233     4,233
+Other logic                 9,325     6,981     44,281    44,281
+Cells                       25,285    34,957    136,097   136,032
+Taps (physical)             1,301     2,508     7,712
+Fill (physical)             54,076    293,718   510,022
+==========================  ========  ========  ========  ========
+
+Every flop of clk_core and clk_fabric is a scan flop. The scan flops include 58 of the
+TAP's tck flops, which stand off the chains with SE and SI tied low, and the other flops
+are the TAP's registers with an asynchronous set or reset. ASAP7's flops have only an
+inverted output, QN, so synthesis puts an inverter after a flop wherever the logic
+cannot take QN. We count an inverter as a Q inverter when a flop's QN drives it,
+directly or through buffers, and as one into flops when it drives nothing but flops' D
+pins. Each switching port has a buffer of its own, which sign-off's electrical check
+requires, and at the top nearly all input ones are HB4xp67 delay cells, each of which
+spares an input one to three hold cells. Hold cells come from hold repair after
+placement, after the tree, on the global route and in the routed ECO, and the hand hold
+cells are the ECO's HB1xp67 cells before the endpoints that repair leaves. Clock tree
+cells are the tree's buffers, the delay that matches the stages' insertion delay at the
+top, and any other buffer or inverter that drives a clock net. Repair buffers are the
+other buffers that layout adds, in timing-driven placement, repair_design, setup repair
+and the ECO's long-net repair. Other logic is what synthesis maps, with its own fanout
+buffers.
+
+Planned size
+~~~~~~~~~~~~
+
+The first plan estimated 95,000 cells, 20,000 in each stage and 15,000 of the top's own,
+and ``LANES`` was to be set after the first synthesis to the value whose placed count
+lay nearest it. ``LANES`` stays 8 (runs/lanes.rst): the 32 elements a pass, the packet of
+64 elements in two passes and the 18 macros follow from it, and at 6 a packet could not
+carry the 64 elements that workers send. The estimate is therefore what we correct. It
+held registers and logic alone, and those come to 72,797 routed cells. The estimate
+carried none of the 22,933 Q inverters, the 17,955 port buffers, the 14,580 hold cells
+and the 3,250 clock tree cells.
+
+The planned size now follows from the table. Each kind is planned at its count in the
+fourth pass, except for the 65 tie cells that duplicate another tie on the same
+instance's pins, which are to be removed. That gives 136,032 cells.
+``scripts/count_cells.tcl`` fails when the routed count of four stages and the top
+exceeds it by more than 3%, about three times the change from the third pass (137,344
+cells) to the fourth.
+
+The sign-off limits keep their ceilings of 40,000 cells a stage and 30,000 of the top's
+own, twice the first estimates. The stage's 25,285 routed cells are within its ceiling.
+The top's own 34,957 are above it, as ``scripts/count_cells.tcl`` counts them. The top's
+placed database of the same pass held 29,223, and the 4,112 hold cells and 1,002 clock
+tree cells came after placement.
+
+Area recovery
+~~~~~~~~~~~~~
+
+The planned size holds what the layout needs today. An area recovery could later take
+out the following.
+
+==============================  ========  ===============================================
+Cells                           Block     How
+==============================  ========  ===============================================
+Q inverters into flops          up to     A mapping that knows the flops give only QN
+                                11,088    keeps every other register of a pipeline
+                                          inverted, so that QN feeds the next D directly.
+Other Q inverters               part of   The same mapping, where the logic that a Q
+                                11,845    inverter feeds can take QN instead.
+Hold cells and hand hold cells  part of   Useful skew, which brings the capturing clock
+                                14,580    earlier or the launching clock later where a
+                                          path is short and setup has room.
+Scan multiplexers and ties of   58 ties   The TAP's tck flops stay off the chains, so they
+the TAP's flops                           can stay plain flops instead of scan flops with
+                                          SE and SI tied low.
+==============================  ========  ===============================================
 
 Verification
 ------------
