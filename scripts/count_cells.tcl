@@ -14,20 +14,20 @@ if {[info exists ::env(TOP_DATABASE)]} {
 # Cell budget. The planned size is four stages and the top, and the block may exceed it
 # by the tolerance.
 set kinds {
-  scan_flops      "scan flops"
-  other_flops     "other flops"
-  register_inverters "Q inverters into flops"
-  q_inverters     "other Q inverters"
-  input_buffers   "input port buffers"
-  output_buffers  "output port buffers"
-  hold_cells      "hold cells"
-  hand_hold_cells "hand hold cells (ECO)"
-  clock_tree      "clock tree cells"
-  clock_gates     "clock gates"
-  lockup_latches  "lockup latches"
-  ties            "tie cells"
-  repair_buffers  "repair buffers"
-  other_logic     "other logic"
+  scan_flops          "scan flops"
+  other_flops         "other flops"
+  register_inverters  "Q inverters into flops"
+  q_inverters         "other Q inverters"
+  input_buffers       "input port buffers"
+  output_buffers      "output port buffers"
+  hold_cells          "hold cells"
+  hand_hold_cells     "hand hold cells (ECO)"
+  clock_tree          "clock tree cells"
+  clock_gates         "clock gates"
+  lockup_latches      "lockup latches"
+  ties                "tie cells"
+  repair_buffers      "repair buffers"
+  other_logic         "other logic"
 }
 set plan [dict create \
   duckweed_stage [dict create scan_flops 4791 other_flops 0 register_inverters 1965 q_inverters 2090 \
@@ -44,6 +44,9 @@ foreach kind [dict keys $kinds] {
   incr planned_cells [expr {4 * [dict get $plan duckweed_stage $kind] + [dict get $plan duckweed $kind]}]
 }
 if {[info exists ::env(PLANNED_CELLS)]} {
+  if {![string is integer -strict $::env(PLANNED_CELLS)] || $::env(PLANNED_CELLS) <= 0} {
+    error "PLANNED_CELLS is not a cell count: $::env(PLANNED_CELLS)"
+  }
   set planned_cells $::env(PLANNED_CELLS)
 }
 
@@ -301,5 +304,8 @@ if {$share > $slvt_limit} {
   set status 1
 } else {
   puts [format "SLVT share %.1f%% is within %.0f%%" $share $slvt_limit]
+}
+if {!$status} {
+  puts pass
 }
 exit $status
