@@ -11,20 +11,20 @@ width = int(os.environ.get("PICTURE_WIDTH", "1000"))
 # Colours that stay apart for the common colour-vision deficiencies. A partition's
 # cells take its copy's colour, the top's cells the colour of the region they lie in.
 regions = [
-    ("ingress", "ingress", "#0072b2"),
-    ("u_stage0", "stage 0", "#e69f00"),
-    ("u_stage1", "stage 1", "#009e73"),
-    ("u_stage2", "stage 2", "#cc79a7"),
-    ("u_stage3", "stage 3", "#56b4e9"),
-    ("output", "output", "#d55e00"),
-    ("channel", "south channel", "#7f7f7f"),
+    ("ingress", "#0072b2"),
+    ("u_stage0", "#e69f00"),
+    ("u_stage1", "#009e73"),
+    ("u_stage2", "#cc79a7"),
+    ("u_stage3", "#56b4e9"),
+    ("output", "#d55e00"),
+    ("channel", "#7f7f7f"),
 ]
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
 layers = {}
-for number, name in enumerate([region for region, _, _ in regions] + ["partition", "macro", "die", "text"]):
+for number, name in enumerate([region for region, _ in regions] + ["partition", "macro", "die", "text"]):
     layers[name] = layout.layer(number + 1, 0)
 
 # Boxes
@@ -44,6 +44,8 @@ with open(os.environ["PICTURE_BOXES"]) as boxes:
         elif group == "die":
             top.shapes(layers["die"]).insert(box)
             die = box
+        else:
+            raise SystemExit(f"unknown box group in {line!r}")
 if die is None or len(partitions) != 4:
     raise SystemExit(f"boxes give {'a' if die else 'no'} die and {len(partitions)} partitions, not 4")
 
@@ -100,7 +102,7 @@ def style(layer, fill, frame, width=0, hollow=False):
 
 
 view.clear_layers()
-for region, _, colour in regions:
+for region, colour in regions:
     style(layers[region], colour, colour)
 style(layers["partition"], "#000000", "#404040", 1, hollow=True)
 style(layers["die"], "#000000", "#000000", 1, hollow=True)
