@@ -417,38 +417,78 @@ runs the initialisation, sets TABLE.CLEARED and resumes traffic. A request that 
 before the run has ended abandons it, and done stays low. Software must therefore
 reprogram the job table and clear the slots after every MBIST run.
 
-=========  ==========================================================
-Index      Macro
-=========  ==========================================================
-4k + m     Stage k sum memory m, which holds lanes 2m and 2m+1 (k, m 0 to 3)
-16         Bitmap memory (64x64)
-17         Job table (64x28)
-=========  ==========================================================
+The status holds one sticky fail bit per macro, in the order of the RUNBIST register
+(see TAP). Sum memory ``m`` of stage ``k`` holds lanes 2m and 2m+1 of that stage.
 
 TAP
 ---
 
 The TAP follows IEEE 1149.1 as laid out in the reference lecture on the JTAG bus
-(sections on the TAP controller and on the instruction set). The 16-state controller
-changes state on the rising edge of tck. TDO changes on the falling edge of tck. In
-Shift-IR and Shift-DR it carries bit 0 of the selected register, and in every other state
-it is 0. The instruction register is 4 bits wide and captures 4'b0001. Registers shift
-least significant bit first. Test-Logic-Reset selects IDCODE. There is no boundary
-register, so EXTEST and SAMPLE/PRELOAD are not implemented.
+(sections on the TAP controller and on the instruction set). The 16-state controller, the
+instruction register and the data registers change on the rising edge of tck, and TDO on
+the falling edge. In Shift-IR and Shift-DR, TDO carries bit 0 of the selected register,
+and in every other state it is driven low. Registers shift least significant bit first.
+There is no boundary register, so EXTEST and SAMPLE/PRELOAD are not implemented.
 
-===========  ======  ============  ==============================================================
-Instruction  Code    Register      Effect
-===========  ======  ============  ==============================================================
-IDCODE       0010    IDCODE (32)   Captures 0x1D1AA0B3 (bit 0 set)
-RUNBIST      0011    RUNBIST (20)  Runs MBIST while the controller is in Run-Test/Idle
-SCAN_MODE    0100    BYPASS (1)    Sets test mode while it is the current instruction
-BYPASS       1111    BYPASS (1)    Captures 0. Every other code is BYPASS too
-===========  ======  ============  ==============================================================
+Every value in this section is taken from the RTL: the codes, the register lengths and
+the capture values from the TAP (``rtl/duckweed_tap.sv``), the IDCODE from the top's
+parameter (``rtl/duckweed.sv``), and the RUNBIST bit order from the MBIST controller's
+status word and the fail bit that each memory wrapper drives. ``scripts/tap_table.py``
+reads them and writes the same tables into the hand-off folder. With
+``--check-document doc/interface.rst`` it compares this section with the RTL and fails on
+any difference, and ``make handoff`` runs that comparison and finds each macro instance
+in the final netlists.
 
-The IDCODE's manufacturer field (bits 11:1) is a top-level parameter for the chip team to
-set. The RUNBIST register captures ``{done, go, fail[17:0]}`` in Capture-DR, so bits 0 to
-17 are the macros' fail bits in the order of the table above, bit 18 is go and bit 19 is
-done. go is 1 only when done is 1 and no fail bit is set. Shifted-in data is ignored.
+=============================  ===============================================
+Instruction register length    4 bits
+Instruction register capture   0001
+Instruction after reset        IDCODE, after trst_n or in Test-Logic-Reset
+IDCODE                         0x1D1AA0B3
+=============================  ===============================================
+
+===========  =====  =============  ======  ==========  ===========================================
+Instruction  Code   Data register  Length  Captures    Effect
+===========  =====  =============  ======  ==========  ===========================================
+IDCODE       0010   IDCODE         32      0x1D1AA0B3  None
+RUNBIST      0011   RUNBIST        20      Status      Requests MBIST while the controller is in
+                                                       Run-Test/Idle
+SCAN_MODE    0100   BYPASS         1       0           Sets test mode while it is the current
+                                                       instruction
+BYPASS       Other  BYPASS         1       0           None. Codes 0000, 0001 and 0101 to 1111
+===========  =====  =============  ======  ==========  ===========================================
+
+The IDCODE is the top's parameter ``IDCODE``: version 0x1 in bits 31:28, part number
+0xD1AA in bits 27:12, manufacturer field 0x059 in bits 11:1 and bit 0 set. The delivered
+netlist and layout carry this value. Another value, such as the chip maker's own code in
+the manufacturer field, needs the top to be synthesised and laid out again.
+
+The RUNBIST register captures 0 in every bit until the synchronised done is 1. From then on
+it captures done, go and the 18 fail bits, in the order below. Shifted-in data is ignored.
+
+===  =====  ==============================================================  ==================
+Bit  Field  Macro instance or meaning                                       Cell
+===  =====  ==============================================================  ==================
+0    fail   ``u_stage0/gen_lane_pair[0].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+1    fail   ``u_stage0/gen_lane_pair[1].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+2    fail   ``u_stage0/gen_lane_pair[2].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+3    fail   ``u_stage0/gen_lane_pair[3].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+4    fail   ``u_stage1/gen_lane_pair[0].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+5    fail   ``u_stage1/gen_lane_pair[1].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+6    fail   ``u_stage1/gen_lane_pair[2].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+7    fail   ``u_stage1/gen_lane_pair[3].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+8    fail   ``u_stage2/gen_lane_pair[0].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+9    fail   ``u_stage2/gen_lane_pair[1].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+10   fail   ``u_stage2/gen_lane_pair[2].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+11   fail   ``u_stage2/gen_lane_pair[3].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+12   fail   ``u_stage3/gen_lane_pair[0].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+13   fail   ``u_stage3/gen_lane_pair[1].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+14   fail   ``u_stage3/gen_lane_pair[2].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+15   fail   ``u_stage3/gen_lane_pair[3].u_lane_pair.u_sum_memory.u_macro``  fakeregfile_128x64
+16   fail   ``u_bitmap_memory.u_macro``                                     fakeregfile_64x64
+17   fail   ``u_job_memory.u_macro``                                        fakeram7_64x28
+18   go     1 when done is 1 and no fail bit is set
+19   done   1 once the run has ended
+===  =====  ==============================================================  ==================
 
 A RUNBIST sequence is: load RUNBIST, go to Run-Test/Idle and stay there for at least 500
 tck cycles, then go through Capture-DR to Shift-DR and shift out 20 bits.
