@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: ci test model signoff checks bumps
+.PHONY: ci test model signoff handoff checks bumps
 
 # Checks run on every landing
 ci test:
@@ -43,6 +43,20 @@ signoff:
 	signoff run signoff/duckweed.toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Hand-off views of the signed-off databases, with a manifest. The views come from the
+# flow's own targets, and -o keeps make from rebuilding a layout older than its scripts.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_ROOT := $(patsubst %/,%,$(dir $(TOP_VIEWS)))
+
+handoff:
+	@test "$(notdir $(TOP_VIEWS))" = duckweed -a "$(realpath $(STAGE_VIEWS))" = "$(realpath $(HANDOFF_ROOT)/duckweed_stage)" || \
+	  { echo "FAIL handoff: the flow reads the stage beside the top, so STAGE_VIEWS must be $(HANDOFF_ROOT)/duckweed_stage"; exit 1; }
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) \
+	  -o $(STAGE_VIEWS)/final.odb -o $(STAGE_VIEWS)/final.spef views
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed BUILD_ROOT=$(HANDOFF_ROOT) -o $(TOP_VIEWS)/final.odb -o $(TOP_VIEWS)/final.spef \
+	  -o $(STAGE_VIEWS)/views/duckweed_stage.chains views
+	$(PYTHON_EXE) scripts/handoff.py --top $(TOP_VIEWS) --stage $(STAGE_VIEWS) --out $(HANDOFF_DIR)
 
 # The project's own checks on the final views
 checks:
