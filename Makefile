@@ -45,16 +45,22 @@ signoff:
 	exit $$status
 
 # Hand-off views of the signed-off databases, with a manifest. The views come from the
-# flow's own targets, and -o keeps make from rebuilding a layout older than its scripts.
+# flow's own targets. The finish step's inputs are taken as old, so that make rebuilds a
+# view older than its database but never the database itself, and a missing database
+# file stops the target before make could finish the layout again.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ROOT := $(patsubst %/,%,$(dir $(TOP_VIEWS)))
+HANDOFF_DATABASE := final.odb final.def final.v final.spef final.lefs
 
 handoff:
+	@rm -f $(HANDOFF_DIR)/MANIFEST
 	@test "$(notdir $(TOP_VIEWS))" = duckweed -a "$(realpath $(STAGE_VIEWS))" = "$(realpath $(HANDOFF_ROOT)/duckweed_stage)" || \
 	  { echo "FAIL handoff: the flow reads the stage beside the top, so STAGE_VIEWS must be $(HANDOFF_ROOT)/duckweed_stage"; exit 1; }
-	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) \
-	  -o $(STAGE_VIEWS)/final.odb -o $(STAGE_VIEWS)/final.spef views
-	$(MAKE) -f flow/flow.mk LEVEL=duckweed BUILD_ROOT=$(HANDOFF_ROOT) -o $(TOP_VIEWS)/final.odb -o $(TOP_VIEWS)/final.spef \
+	@for file in $(addprefix $(STAGE_VIEWS)/,$(HANDOFF_DATABASE)) $(addprefix $(TOP_VIEWS)/,$(HANDOFF_DATABASE)); do \
+	  test -f $$file || { echo "FAIL handoff: no $$file"; exit 1; }; \
+	done
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) -o $(STAGE_VIEWS)/9_eco2.odb -o flow/finish.tcl views
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed BUILD_ROOT=$(HANDOFF_ROOT) -o $(TOP_VIEWS)/9_eco2.odb -o flow/finish.tcl \
 	  -o $(STAGE_VIEWS)/views/duckweed_stage.chains views
 	$(PYTHON_EXE) scripts/handoff.py --top $(TOP_VIEWS) --stage $(STAGE_VIEWS) --out $(HANDOFF_DIR)
 
