@@ -33,6 +33,12 @@ Script                             What it checks                             Fi
 ``scripts/bump_sources.tcl``       Writes the IR-drop feed points under each  Bumps and feed points; make signoff
                                    bump of the 50 um grid from the top's M9   fails where the committed file
                                    straps                                     differs from a fresh one
+``scripts/tap_table.py``           TAP table and RUNBIST bit order read from  Instructions and RUNBIST bits;
+                                   the RTL, against the final netlists and    misses of the netlists or the
+                                   the interface specification                specification
+``scripts/handoff.py``             Hand-off folder of make handoff: every     Files written; missing views or a
+                                   view present, the top's GDS with four      GDS miss
+                                   stages and fill, a manifest
 =================================  =========================================  ==================================
 
 Running them

@@ -128,7 +128,7 @@ def main():
         handle.write("# checkout that wrote it; run is the level's final database and its time (UTC).\n")
         for row in rows:
             handle.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[4] + "\n")
-    print(f"handoff: {len(files)} files in {out}, commit {commit}")
+    print(f"handoff: {len(files)} files in {out}, commit {commit}, pass")
 
 
 if __name__ == "__main__":

@@ -55,12 +55,8 @@ def package_constants():
     return constants
 
 
-def module_file(module):
-    return f"{module}.sv"
-
-
 def instances(text):
-    """Instances of a module body: (cell, name, connections, loop), loop being (variable, count name) or None."""
+    """Instances of a module body: (cell, name, connections, loop), loop being (variable, count, block) or None."""
     found = []
     loops = [(match.start(), match.end(), match.group(1), match.group(2))
              for match in re.finditer(r"for\s*\(\s*genvar\s+(\w+)\s*=\s*0\s*;\s*\w+\s*<\s*(\w+)\s*;[^)]*\)\s*begin\s*:\s*(\w+)",
@@ -85,7 +81,7 @@ def connection(body, port):
 
 def fail_bits(module, signal, constants, prefix, joiner):
     """Macro instance behind each bit of a fail vector: {bit: (path, cell)}."""
-    text = source(module_file(module))
+    text = source(f"{module}.sv")
     macros = [(cell, name) for cell, name, _, _ in instances(text) if MACRO_CELL.match(cell)]
     if macros:
         if len(macros) != 1:
@@ -95,7 +91,7 @@ def fail_bits(module, signal, constants, prefix, joiner):
     bits = {}
     for cell, name, body, loop in instances(text):
         wire = connection(body, "mbist_fail")
-        if wire is None or cell.startswith("fake"):
+        if wire is None or MACRO_CELL.match(cell):
             continue
         select = re.fullmatch(r"%s(?:\[([^\]]+)\])?" % signal, wire)
         if not select:
@@ -365,7 +361,7 @@ def main():
         for miss in misses:
             print(f"FAIL tap_table: {miss}")
         sys.exit(1)
-    print(f"tap_table: {len(design['rows'])} instructions, {len(design['bit_order'])} RUNBIST bits, checks passed",
+    print(f"tap_table: {len(design['rows'])} instructions, {len(design['bit_order'])} RUNBIST bits, pass",
           file=sys.stderr)
 
 

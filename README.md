@@ -89,7 +89,8 @@ SS and FF, the cell count, the scan checks and shift simulations, the floorplan 
 and a comparison of `signoff/duckweed.bumps.toml` with the top's grid. It takes several
 hours. `make bumps` writes that file again after a change to the top's grid. A level is
 built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` (or
-`LEVEL=duckweed`).
+`LEVEL=duckweed`). `make handoff` then writes the chip team's views of both signed-off
+levels, with a manifest, into `build/handoff` (integration notes, Hand-off views).
 
 ## Open items
 
