@@ -130,8 +130,8 @@ A budget counts from the mean clock arrival at the top's own registers of that c
 SDC takes the register nearest that mean as its reference, and the stages' registers and
 the memories do not count, because the top sees each stage only through its timing view.
 The chip's clock tree must therefore balance its own registers to that mean, not to the
-clk_core pin. In the fourth pass the mean was 490.6 ps at SS in the top's final report.
-With the stages' registers included, as in a flat timing run, it would be 526.1 ps.
+clk_core pin. In the fourth pass the mean was 490.6 ps at SS in the top's final report,
+and it would have been 526.1 ps with the stages' registers included.
 
 The Liberty view's clock tree figures do not give this mean. The top's ``duckweed.ss.lib``
 that ``make handoff`` wrote from the fourth pass's database gives clk_core a minimum clock

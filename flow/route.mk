@@ -64,7 +64,10 @@ $(OUT)/final.gds: $(OUT)/final.def $(ROUTED_BLOCK_GDS) $(FLOW_DIR)/gds.py
 $(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v $(OUT)/views/$(LEVEL).spef &: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl
 	$(call run_step,views_lef,env VIEW=lef $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
-$(OUT)/views/$(LEVEL).%.sdc: $(OUT)/final.odb $(FLOW_DIR)/views.tcl sdc/$(LEVEL).%.sdc
+# The mode files source the level's shared constraints, which the views depend on too
+VIEW_CONSTRAINTS := sdc/$(LEVEL).common.tcl sdc/$(LEVEL).ports.tcl
+
+$(OUT)/views/$(LEVEL).%.sdc: $(OUT)/final.odb $(FLOW_DIR)/views.tcl sdc/$(LEVEL).%.sdc $(VIEW_CONSTRAINTS)
 	$(call run_step,views_$*_sdc,env VIEW=sdc MODE=$* SDC_FILE=sdc/$(LEVEL).$*.sdc $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # Chain map, which the top's map and shift simulation read for each stage
@@ -73,7 +76,7 @@ $(OUT)/views/$(LEVEL).chains: $(OUT)/final.odb scripts/chain_map.tcl $(ROUTED_BL
 	  SCAN_BLOCK_MAPS="$(foreach block,$(BLOCKS),$(block) $(BUILD_ROOT)/$(block)/views/$(block).chains)" \
 	  $(OPENROAD) scripts/chain_map.tcl)
 
-$(OUT)/views/$(LEVEL).%.lib: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl
+$(OUT)/views/$(LEVEL).%.lib: $(OUT)/final.odb $(OUT)/final.spef $(FLOW_DIR)/views.tcl $(SDC_FILE) $(VIEW_CONSTRAINTS)
 	$(call run_step,views_$*,env VIEW=liberty CORNERS=$$(echo $* | tr a-z A-Z) $(ROUTE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # Timing of the final layout, one session a mode
