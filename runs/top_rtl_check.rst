@@ -130,7 +130,8 @@ Every OPEN result is the same 79 points, and the failure does not add up from it
 The 52 flops of V25 fail together while each of V28, V29 and V30, which leave out a few
 of them, passes, and the first 7,500 flops pass where the first 4,750 fail. In each
 failing run the check's ``abc.aig`` holds 41 to 147 bytes, against 142 to 549 kB in each
-passing run. V28 leaves out ``bubble_count_q``, ``clear_done_q``, ``job_response_q``,
+passing run. The verdict does not depend on load: the databases of V13 at 5,500 and 7,500
+flops, checked again one at a time instead of three together, gave OPEN and PASS again. V28 leaves out ``bubble_count_q``, ``clear_done_q``, ``job_response_q``,
 ``operation_clear_q``, ``operation_second_q``, ``operation_write_q`` and
 ``table_cleared_q``, nine flops in all.
 
