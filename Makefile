@@ -79,6 +79,10 @@ checks:
 	  --work $(SCAN_CHECKS)/shift_stage || status=1; \
 	python3 tests/scan/shift.py --netlist $(TOP_VIEWS)/final.v --block-netlist $(STAGE_VIEWS)/final.v \
 	  --chain-map $(TOP_VIEWS)/views/duckweed.chains --work $(SCAN_CHECKS)/shift_top || status=1; \
+	for run in scan runbist tap; do \
+	  python3 tests/gate/gatesim.py --netlist $(TOP_VIEWS)/final.v --stage-netlist $(STAGE_VIEWS)/final.v \
+	    --chain-map $(TOP_VIEWS)/views/duckweed.chains --work $(CHECKS_DIR)/gate --run $$run || status=1; \
+	done; \
 	exit $$status
 
 # Supply sources for the top's IR-drop check, from its power grid

@@ -35,6 +35,9 @@ FAULTS = [
     ("job table", "u_job_memory", 41, 19, 1, 17),
 ]
 
+# Every variable and memory word at random before the resets
+RANDOM_START = ["+verilator+rand+reset+2", "+verilator+seed+7"]
+
 SCAN_FLOP = re.compile(r"^\s*(SDF[A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
@@ -222,6 +225,13 @@ def check_scan(lines, chains, flops):
     if len({entry[0] for entries in positions for entry in entries}) != mapped:
         fail("the chain map lists a flop twice")
     print(f"gatesim: {mapped} of the netlists' {len(flops)} scan flops are on the chain map's chains")
+
+    # Only the TAP's flops stay off the chains (interface specification, Test mode and scan)
+    chained = {entry[0] for entries in positions for entry in entries}
+    off = [name for index, (block, name) in enumerate(flops) if index not in chained]
+    strays = [name for name in off if not name.startswith("u_tap.")]
+    if strays:
+        miss(f"scan: {len(strays)} scan flops outside the TAP are on no chain, first {strays[0]}")
 
     phases = {}
     samples = {}
@@ -455,16 +465,17 @@ def main():
     else:
         # The models take one +memory_stuck a run
         unexpected = [f"+memory_stuck={arguments.unexpected_stuck}"] if arguments.unexpected_stuck else []
-        lines, planted = simulate(binary, work, "runbist", ["+test=runbist", *unexpected])
-        check_runbist(lines, "no fault", None)
-        if len(planted) != len(unexpected):
-            miss(f"runbist: no fault: {len(planted)} stuck bits planted, {len(unexpected)} asked for")
+        runs = [("no fault", "runbist", unexpected, None),
+                ("no fault from a random start", "runbist_random", RANDOM_START + unexpected, None)]
         for name, scope, address, bit, value, macro in FAULTS:
-            plusarg = f"+memory_stuck={scope}:{address}:{bit}:{value}"
-            lines, planted = simulate(binary, work, "runbist_" + name.replace(" ", "_"), ["+test=runbist", plusarg])
-            check_runbist(lines, f"{name} ({plusarg})", macro)
-            if len(planted) != 1:
-                miss(f"runbist: {name}: {len(planted)} stuck bits planted, one expected")
+            runs.append((name, "runbist_" + name.replace(" ", "_"),
+                         [f"+memory_stuck={scope}:{address}:{bit}:{value}"], macro))
+        for name, label, plusargs, macro in runs:
+            lines, planted = simulate(binary, work, label, ["+test=runbist", *plusargs])
+            check_runbist(lines, f"{name} ({' '.join(plusargs) or 'no plusarg'})", macro)
+            asked = sum(1 for plusarg in plusargs if plusarg.startswith("+memory_stuck="))
+            if len(planted) != asked:
+                miss(f"runbist: {name}: {len(planted)} stuck bits planted, {asked} asked for")
             for instance, *_ in planted:
                 print(f"gatesim: runbist: {name}: planted in {instance}")
 
