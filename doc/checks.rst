@@ -28,6 +28,9 @@ Script                             What it checks                             Fi
                                                                               limit 5%
 ``tests/scan/shift.py``            Every chain of a netlist shifts a pattern  Chains that deliver the pattern at
                                    at the length and inversion of its map     their length and inversion
+``tests/gate/gatesim.py``          Scan, RUNBIST and the TAP on one netlist   Measured chain lengths, flops
+                                   of the top and the four stages             clocked and changed by each
+                                                                              capture, RUNBIST status per run
 ``scripts/bump_sources.tcl``       Writes the IR-drop feed points under each  Bumps and feed points; make signoff
                                    bump of the 50 um grid from the top's M9   fails where the committed file
                                    straps                                     differs from a fresh one
@@ -181,6 +184,140 @@ through every chain of a netlist in Verilator and checks that each chain deliver
 the length and inversion of the chain map, which ``scripts/chain_map.tcl`` writes from the
 database (``SCAN_DB``, ``SCAN_MAP``).
 
+Whole-netlist simulation
+------------------------
+
+The sign-off command's gate-level bench simulates the stages as RTL, so we also simulate
+one netlist made of the top's ``final.v`` with the stage's ``final.v`` linked into
+``u_stage0`` to ``u_stage3``::
+
+    python3 tests/gate/gatesim.py --netlist TOP --stage-netlist STAGE --chain-map MAP \
+      --work DIR --run scan|runbist|tap
+
+The script builds the netlist in Verilator with the bench ``tests/gate/gatesim_tb.sv``,
+the cell models that ``tests/scan/shift.py`` derives from the slow corner's Liberty, its
+clock gate model, and the memory models in ``sim/``. The cells have no delay. The script
+lists every scan flop of the two netlists and writes a file into the work folder through
+which the bench reads each flop's QN, D and CLK pins by instance name. The three runs
+share one model, which is rebuilt only when a source changes. The chain map is read at run
+time, so an edited map needs no rebuild.
+
+Scan run
+~~~~~~~~
+
+The bench first loads SCAN_MODE through the TAP and leaves the TAP in Run-Test/Idle, and
+we check that test_mode is high at the input of each of the four stages, at the start and
+again at the end. It then shifts with scan_en high at the tester's 10 ns period, pulsing
+clk_core and clk_fabric together, and samples every scan_out before each rising edge.
+The patterns follow one another without a pause.
+
+===============  ===========================================  =========================
+Pattern          Bits at each scan_in                         Shifts
+===============  ===========================================  =========================
+Flush            0011 repeated                                Longest chain + 64
+Walking one      Zeros, with a single 1 after more than the   Twice the longest + 96
+                 longest chain's length of zeros
+Walking zero     The walking one inverted                     Twice the longest + 96
+Load for         A 32-bit LFSR per chain                      Longest chain
+clk_core
+Load for         The LFSR continued, shifted in while the     Longest chain
+clk_fabric       clk_core capture is unloaded
+Zeros            Zeros, while the clk_fabric capture is       Longest chain
+                 unloaded
+===============  ===========================================  =========================
+
+While the chains only shift, every bit at scan_out must equal the bit that entered its
+chain one map length earlier, inverted where the map says the chain inverts. The walking
+one gives each chain's length, the number of shifts from its 1 at scan_in to the single
+changed bit at scan_out, and this must equal the map's count of flops.
+
+After each random load the bench reads every flop's output, and each must hold the bit
+that the map's order and polarity put there. The bench then drops scan_en, reads every
+flop's D pin, pulses one clock alone, reads every flop's clock pin while it is high, and
+reads the outputs after the clock falls. We predict that a flop whose clock pin rose takes
+its D and that every other flop keeps its loaded value. No flop of the other clock may see
+its clock rise, since the interface specification (section Test mode and scan) allows one
+capture clock per cycle. The outputs after the edge must equal the prediction, and so must
+every bit of the next unload, through the map's order and polarity.
+
+The prediction is an independent check of the capture and unload because it is read
+inside the netlist, at the D pins by instance name, with no use of the scan path, while
+the unloaded bits reach scan_out only through every scan multiplexer and lockup latch of
+their chain. A scan multiplexer that still selects SI in capture, a flop on the wrong
+capture clock, a wrong order or polarity in the map, or a fault in the unload path makes
+the two differ. Whether the logic computes the right function is the equivalence check's
+work, and whether a clock gate should be open is not judged here: a flop behind a closed
+gate is predicted to hold its value.
+
+RUNBIST run
+~~~~~~~~~~~
+
+clk_core runs at 1.0625 GHz and clk_fabric at 500 MHz. The bench holds the three resets
+low for 40 ns, waits for fresh_ready after the initialisation, loads RUNBIST, stays in
+Run-Test/Idle for the interface specification's 500 tck cycles at 50 MHz, and then shifts
+52 bits out through Capture-DR and Shift-DR. The first 20 are the status, and the bits
+shifted in must come back after 20 bits. fresh_ready must be low during the run. The
+memory models take ``+memory_stuck=SCOPE:WORD:BIT:VALUE``, which makes one bit of one
+word of the model whose instance name contains SCOPE read and store as VALUE, and a model
+confirms a planted bit in the log. Each run must plant exactly the bits it asks for.
+
+==============================  =======================================  ===============
+Run                             Plusargs                                 Expected status
+==============================  =======================================  ===============
+No fault                        None                                     done, go
+No fault, random start          ``+verilator+rand+reset+2``              done, go
+                                ``+verilator+seed+7``
+Stage 2 sum memory 1            ``u_stage2.gen_lane_pair[1]:77:45:1``    done, fail bit 9
+Bitmap memory                   ``u_bitmap_memory:13:50:0``              done, fail bit 16
+Job table                       ``u_job_memory:41:19:1``                 done, fail bit 17
+==============================  =======================================  ===============
+
+TAP run
+~~~~~~~
+
+The TAP run drives tck at 50 MHz and reads TDO before each rising edge. Every instruction
+load must shift out the captured 0001. The expected IDCODE is the interface
+specification's 0x1D1AA0B3, or the value of ``--idcode``.
+
+=================================  =========================================================
+Step                               Expected
+=================================  =========================================================
+Reset by trst_n and TMS, 64-bit    IDCODE in the first 32 bits, the bits shifted in after
+data scan                          32 bits, test_mode low at every stage
+8-bit instruction scan, ending     0001 captured, the bits shifted in back after 4 bits
+on 1111
+16-bit data scan in BYPASS, and    0 captured, the bits shifted in back after 1 bit
+in the unused code 0110
+IDCODE loaded, 64-bit data scan    As after reset
+SCAN_MODE loaded                   test_mode high at every stage after Update-IR, after
+                                   four idle cycles and after a data scan, whose register
+                                   is BYPASS
+BYPASS, SCAN_MODE again, trst_n    test_mode low, high, then low at every stage
+=================================  =========================================================
+
+Results
+~~~~~~~
+
+We ran the three runs as ``make checks`` does, with THREADS=3, on the reference build of
+the fourth pass. All three pass. Building the model took 191 s, with 1.7 GB of memory at its peak.
+
+=======  ============================================================================  ======
+Run      Result                                                                        Time
+=======  ============================================================================  ======
+scan     All 32 chains deliver every pattern. Chains 0 to 18 measure 889 flops and     3 s
+         invert, chains 19 to 31 measure 888 and do not, as in the map. 28,435 of
+         the 28,493 scan flops are on chains, and the other 58 are the TAP's. The
+         clk_core capture clocks 19,769 of the 28,353 clk_core flops (the rest sit
+         behind closed clock gates) and changes 9,690; the clk_fabric capture clocks
+         all 82 clk_fabric flops and changes 8. Both unloads match the prediction.
+runbist  No fault, from zeros and from a random start: done and go. Stuck bits:        19 s
+         no go with fail bit 9, 16 and 17 alone, as planted.
+tap      IDCODE 0x1D1AA0B3 over 32 bits after reset and when loaded. BYPASS, the       1 s
+         unused code and SCAN_MODE select one bit capturing 0. The instruction
+         register captures 0001 over 4 bits. test_mode follows SCAN_MODE at all four
+         stages.
+=======  ============================================================================  ======
+
 How the checks were shown to fail
 ---------------------------------
 
@@ -203,4 +340,20 @@ bump_sources.tcl     The stage's grid, which has no M9                          
                                                                                  exit 1
 make signoff         signoff/duckweed.bumps.toml with one feed point moved       "differs from the grid",
                      by 100 um                                                   status 1
+gatesim.py scan      Top chain map with flops 400 and 401 of chain 5 swapped     2 flops hold another value
+                                                                                 than the map places there,
+                                                                                 exit 1
+gatesim.py scan      Top chain map with flop 500 of chain 3 removed              Chain 3's walking one after
+                                                                                 889 shifts, the map gives
+                                                                                 888, exit 1
+gatesim.py scan      Stage netlist with the SI of flop mid_data[758] (chain 4)   Chain 4 delivers no walking
+                     tied to 0 and the SE of flop mid_data[1106] (chain 12)      one. Chain 12 shifts, but 1
+                     tied to 1                                                   flop holds another value
+                                                                                 than its D and 1 unloaded
+                                                                                 bit differs, exit 1
+gatesim.py tap       ``--idcode 0x1D1AA0B2``                                     Reads 0x1D1AA0B3 against
+                                                                                 0x1D1AA0B2, exit 1
+gatesim.py runbist   ``--unexpected-stuck u_job_memory:5:3:1``, a stuck bit      Both runs without fault read
+                     left unexpected in the runs without fault                   no go with fail bit 17,
+                                                                                 exit 1
 ===================  ==========================================================  ============================
