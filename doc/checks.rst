@@ -275,9 +275,10 @@ Job table                       ``u_job_memory:41:19:1``                 done, f
 TAP run
 ~~~~~~~
 
-The TAP run drives tck at 50 MHz and reads TDO before each rising edge. Every instruction
-load must shift out the captured 0001. The expected IDCODE is the interface
-specification's 0x1D1AA0B3, or the value of ``--idcode``.
+The TAP run drives tck at 50 MHz and reads TDO before each rising edge. TDO must not
+change at a rising edge, and it must be 0 in every cycle outside Shift-IR and Shift-DR.
+Every instruction load must shift out the captured 0001. The expected IDCODE is the
+interface specification's 0x1D1AA0B3, or the value of ``--idcode``.
 
 =================================  =========================================================
 Step                               Expected
@@ -299,7 +300,7 @@ Results
 ~~~~~~~
 
 We ran the three runs as ``make checks`` does, with THREADS=3, on the reference build of
-the fourth pass. All three pass. Building the model took 191 s, with 1.7 GB of memory at its peak.
+the fourth pass. All three pass. Building the model took 184 s, with 1.7 GB of memory at its peak.
 
 =======  ============================================================================  ======
 Run      Result                                                                        Time
@@ -310,12 +311,12 @@ scan     All 32 chains deliver every pattern. Chains 0 to 18 measure 889 flops a
          clk_core capture clocks 19,769 of the 28,353 clk_core flops (the rest sit
          behind closed clock gates) and changes 9,690; the clk_fabric capture clocks
          all 82 clk_fabric flops and changes 8. Both unloads match the prediction.
-runbist  No fault, from zeros and from a random start: done and go. Stuck bits:        19 s
+runbist  No fault, from zeros and from a random start: done and go. Stuck bits:        18 s
          no go with fail bit 9, 16 and 17 alone, as planted.
 tap      IDCODE 0x1D1AA0B3 over 32 bits after reset and when loaded. BYPASS, the       1 s
          unused code and SCAN_MODE select one bit capturing 0. The instruction
-         register captures 0001 over 4 bits. test_mode follows SCAN_MODE at all four
-         stages.
+         register captures 0001 over 4 bits. TDO changes only at falling edges and
+         is 0 outside the shifts. test_mode follows SCAN_MODE at all four stages.
 =======  ============================================================================  ======
 
 How the checks were shown to fail
@@ -345,12 +346,14 @@ gatesim.py scan      Top chain map with flops 400 and 401 of chain 5 swapped    
                                                                                  exit 1
 gatesim.py scan      Top chain map with flop 500 of chain 3 removed              Chain 3's walking one after
                                                                                  889 shifts, the map gives
-                                                                                 888, exit 1
+                                                                                 888, and the flop is on no
+                                                                                 chain, exit 1
 gatesim.py scan      Stage netlist with the SI of flop mid_data[758] (chain 4)   Chain 4 delivers no walking
                      tied to 0 and the SE of flop mid_data[1106] (chain 12)      one. Chain 12 shifts, but 1
-                     tied to 1                                                   flop holds another value
-                                                                                 than its D and 1 unloaded
-                                                                                 bit differs, exit 1
+                     tied to 1                                                   flop differs from the
+                                                                                 prediction after the
+                                                                                 clk_core capture and 1
+                                                                                 unloaded bit differs, exit 1
 gatesim.py tap       ``--idcode 0x1D1AA0B2``                                     Reads 0x1D1AA0B3 against
                                                                                  0x1D1AA0B2, exit 1
 gatesim.py runbist   ``--unexpected-stuck u_job_memory:5:3:1``, a stuck bit      Both runs without fault read

@@ -11,6 +11,8 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+# The shift check's module, without leaving bytecode in the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(ROOT, "tests", "scan"))
 import shift  # noqa: E402
 
@@ -159,8 +161,8 @@ def build(arguments, work, flops):
     command = ["verilator", "--binary", "--timing", "--top-module", "gatesim_tb", "-Mdir", objects,
                "-j", THREADS, "--build-jobs", THREADS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY", "-Wno-PINMISSING",
-               "--timescale", "1ns/1ps", "--output-split-cfuncs", "2000", "-I" + work, "-CFLAGS", "-O1", *sources, *netlists,
-               os.path.join(HERE, "gatesim_tb.sv")]
+               "--timescale", "1ns/1ps", "--output-split-cfuncs", "2000", "-I" + work, "-CFLAGS", "-O1",
+               *sources, *netlists, os.path.join(HERE, "gatesim_tb.sv")]
     digest = hashlib.sha256(" ".join(command).encode())
     for path in sources + netlists + [os.path.join(HERE, "gatesim_tb.sv"), os.path.join(work, "flops.svh")]:
         with open(path, "rb") as handle:
@@ -172,6 +174,8 @@ def build(arguments, work, flops):
             if handle.read() == digest.hexdigest():
                 print(f"gatesim: model in {objects} is up to date")
                 return binary
+    if os.path.exists(stamp):
+        os.remove(stamp)
     print(f"gatesim: building the whole netlist with {len(flops)} scan flops in {objects}")
     start = time.time()
     if run(command, os.path.join(work, "build.log"), BUILD_TIMEOUT) != 0:
@@ -229,9 +233,9 @@ def check_scan(lines, chains, flops):
     # Only the TAP's flops stay off the chains (interface specification, Test mode and scan)
     chained = {entry[0] for entries in positions for entry in entries}
     off = [name for index, (block, name) in enumerate(flops) if index not in chained]
-    strays = [name for name in off if not name.startswith("u_tap.")]
-    if strays:
-        miss(f"scan: {len(strays)} scan flops outside the TAP are on no chain, first {strays[0]}")
+    unchained = [name for name in off if not name.startswith("u_tap.")]
+    if unchained:
+        miss(f"scan: {len(unchained)} scan flops outside the TAP are on no chain, first {unchained[0]}")
 
     phases = {}
     samples = {}
@@ -249,8 +253,6 @@ def check_scan(lines, chains, flops):
             received[int(fields[1])] = bit_list(fields[2])
         elif fields[0] == "test_mode":
             test_mode[fields[1]] = fields[2]
-        elif fields[0] == "instruction":
-            test_mode["captured " + fields[1]] = fields[2]
     if len(sent) != CHAINS or len(received) != CHAINS:
         fail("the scan run wrote no streams for every chain")
 
@@ -284,7 +286,7 @@ def check_scan(lines, chains, flops):
 
     # Load, capture and unload
     captured_flops = {}
-    for load, clock, unload in [("load_core", "clk_core", "load_fabric"), ("load_fabric", "clk_fabric", "zero")]:
+    for load, clock in [("load_core", "clk_core"), ("load_fabric", "clk_fabric")]:
         load_end = phases[load][0] + phases[load][1]
         before = samples[(load, "q")]
         data = samples[(clock, "d")]
@@ -313,7 +315,8 @@ def check_scan(lines, chains, flops):
         changed = sum(1 for index in pulsed if predicted[index] != before[index])
         held = sum(1 for entries in positions for index, _, _ in entries if after[index] != predicted[index])
         if held:
-            miss(f"scan: {clock} capture: {held} flops hold another value than their D")
+            miss(f"scan: {clock} capture: {held} flops hold another value than predicted, their D where "
+                 f"clocked and their loaded value elsewhere")
         if not changed:
             miss(f"scan: {clock} capture: no flop changes")
         captured_flops[clock] = (len(pulsed), own, changed)
@@ -360,9 +363,15 @@ def check_tap(lines, expected_idcode):
             test_mode[fields[1]] = fields[2]
         elif fields[0] == "instruction_register":
             register = (bit_list(fields[1]), bit_list(fields[2]))
+        elif fields[0] == "tdo":
+            rising, outside = int(fields[1]), int(fields[2])
 
     def length_of(name):
         return shift_length(*data[name])
+
+    print(f"gatesim: tap: TDO changes at {rising} rising edges of tck and is 1 in {outside} cycles outside a shift")
+    if rising or outside:
+        miss(f"tap: TDO changes at {rising} rising edges and is 1 in {outside} cycles outside a shift, expected none")
 
     for name in ["IDCODE_RESET", "IDCODE"]:
         value = word(data[name][1][:IDCODE_LENGTH])

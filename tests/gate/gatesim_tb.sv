@@ -130,13 +130,21 @@ module gatesim_tb;
 
   // TAP driver
   // TDO changes on the falling edge, so it is read just before the rising edge.
+  // Outside Shift-IR and Shift-DR, TDO must be 0.
+  bit tap_shifting = 1'b0;
+  int tdo_rising_changes = 0;
+  int tdo_outside_shift = 0;
+
   task automatic tap_cycle(bit mode, bit data, output bit sampled);
     tms = mode;
     tdi = data;
     #(TCK_PERIOD / 2);
     sampled = tdo;
+    tdo_outside_shift += !tap_shifting && sampled;
     tck = 1'b1;
-    #(TCK_PERIOD / 2);
+    #(TCK_PERIOD / 4);
+    tdo_rising_changes += tdo != sampled;
+    #(TCK_PERIOD / 4);
     tck = 1'b0;
   endtask
 
@@ -170,10 +178,12 @@ module gatesim_tb;
     end
     tap_cycle(1'b0, 1'b0, sampled);
     tap_cycle(1'b0, 1'b0, sampled);
+    tap_shifting = 1'b1;
     foreach (data_in[i]) begin
       tap_cycle(i == data_in.size() - 1, data_in[i], sampled);
       data_out.push_back(sampled);
     end
+    tap_shifting = 1'b0;
     tap_cycle(1'b1, 1'b0, sampled);
     tap_cycle(1'b0, 1'b0, sampled);
   endtask
@@ -417,6 +427,7 @@ module gatesim_tb;
       "runbist": test_runbist();
       default: $fatal(1, "gatesim: unknown test %s", test);
     endcase
+    $fdisplay(out, "tdo %0d %0d", tdo_rising_changes, tdo_outside_shift);
     $fdisplay(out, "end");
     $fclose(out);
     $finish;
