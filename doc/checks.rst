@@ -5,9 +5,10 @@ The sign-off command judges most of the design, but it leaves out a few points t
 check with scripts of our own: the reset behaviour of the netlists in a four-state
 simulation, the timing of the top with the stages flattened in, the slew along the clock
 trees, and the share of SLVT cells. Earlier scripts check the floorplan and the scan
-chains. Each script runs from the repository's root, prints one figure or a short table,
-ends with ``pass`` or with ``FAIL`` lines, and exits with status 1 when it fails or cannot
-run: a missing tool or file, a line it cannot read, or a time-out.
+chains, and a simulation of the whole final netlist checks scan, MBIST and the TAP. Each
+script runs from the repository's root, prints one figure or a short table, ends with
+``pass`` or with ``FAIL`` lines, and exits with status 1 when it fails or cannot run: a
+missing tool or file, a line it cannot read, or a time-out.
 
 =================================  =========================================  ==================================
 Script                             What it checks                             Figure
@@ -300,7 +301,8 @@ Results
 ~~~~~~~
 
 We ran the three runs as ``make checks`` does, with THREADS=3, on the reference build of
-the fourth pass. All three pass. Building the model took 184 s, with 1.7 GB of memory at its peak.
+the fourth pass, and all three pass. Building the model took 184 s, with 1.7 GB of memory
+at its peak, and the times below are those of the runs once the model was built.
 
 =======  ============================================================================  ======
 Run      Result                                                                        Time
@@ -308,11 +310,13 @@ Run      Result                                                                 
 scan     All 32 chains deliver every pattern. Chains 0 to 18 measure 889 flops and     3 s
          invert, chains 19 to 31 measure 888 and do not, as in the map. 28,435 of
          the 28,493 scan flops are on chains, and the other 58 are the TAP's. The
-         clk_core capture clocks 19,769 of the 28,353 clk_core flops (the rest sit
-         behind closed clock gates) and changes 9,690; the clk_fabric capture clocks
-         all 82 clk_fabric flops and changes 8. Both unloads match the prediction.
-runbist  No fault, from zeros and from a random start: done and go. Stuck bits:        18 s
-         no go with fail bit 9, 16 and 17 alone, as planted.
+         clk_core capture clocks 19,769 of the 28,353 clk_core flops and changes
+         9,690. The others shift, so their clock gates were closed in capture. The
+         clk_fabric capture clocks all 82 clk_fabric flops and changes 8. Both
+         unloads match the prediction.
+runbist  Without a fault, from zeros and from a random start, the status reads         18 s
+         done and go. Each stuck bit gives no go with only its macro's fail bit
+         set, 9, 16 or 17.
 tap      IDCODE 0x1D1AA0B3 over 32 bits after reset and when loaded. BYPASS, the       1 s
          unused code and SCAN_MODE select one bit capturing 0. The instruction
          register captures 0001 over 4 bits. TDO changes only at falling edges and
