@@ -118,17 +118,22 @@ Cases of the second reading
      - High
      - The march runs with seven backgrounds, solid and alternating groups of 1, 2, 4, 8,
        16 and 32 bits, so every pair of bits in a word differs in some pass.
-     - ``test=mbist`` (passing run and a planted stuck bit). The memory models can plant
-       a stuck bit but no short between bits, so no run shows a short being found.
+     - ``test=mbist`` (passing run and a planted stuck bit), and ``test=mbist`` with a
+       short between bits 12 and 13 of one word of stage 0 sum memory 2, whose status
+       is 0x80004, that macro's fail bit alone. Held to the solid background by a bench
+       force, the same march passes the shorted macro with status 0xC0000
+       (tests/mbist/backgrounds.py). See Review runs below.
    * - N4
      - The functional logic around the memories is observed neither by scan nor by MBIST,
        so a stuck address bit in a collar mux passes production test.
      - High
      - In test mode each wrapper holds its macro's enables low and drives its read data
        from an observation register that captures an XOR fold of the macro's inputs.
-     - Scan shift simulation on the final netlist (planned with the first full layout
-       run). The observation path has no directed bench run yet, and a mutant on its
-       test-mode select survives the bench.
+     - ``test=observation`` (traffic in test mode, RTL), and a capture on the stage's
+       routed netlist in which write data bit 5 of sum memory 1, held stuck, shows at
+       scan_out[11] as that memory's observation[5] and nowhere else
+       (tests/scan/observe.py). A fault on a placement buffer in front of a macro pin is
+       not observed and is left to MBIST. See Review runs below.
    * - N5
      - Capturing on clk_core and clk_fabric together relies on a few picoseconds of skew
        between two tester channels.
@@ -136,3 +141,79 @@ Cases of the second reading
      - Only one of the two clocks may pulse in any capture cycle, a rule for pattern
        generation in the integration notes. Shift keeps both, behind lockup latches.
      - Pattern rule only. No run can show tester skew.
+
+Review runs
+-----------
+
+We answered N3, N4 and the mutants that survived the bench with four more bench runs and
+two directed runs, described in tb/README.rst. The bench runs stand as an extra bench in
+both sign-off configurations, since the design's own list holds the twelve runs that the
+sign-off command allows.
+
+The figures below are from ``signoff run CONFIG --only bench,coverage,mutants``, for the
+top with ``-j 2`` at commit 9579b40 and before it at commit 17738bf, for the stage with
+``-j 3`` at commit 0dfe11c and before it in the reference build's last full sign-off run.
+Every run ends SIGNOFF PARTIAL with all three checks passing.
+
+=================================  ===================  ===================
+Mutants caught, all and control    Before               After
+=================================  ===================  ===================
+Top                                26 of 30, 19 of 20   29 of 30, 20 of 20
+Stage                              27 of 30, 15 of 20   30 of 30, 20 of 20
+=================================  ===================  ===================
+
+Every survivor but one got a run that catches it. We first applied each mutant by hand
+to a scratch copy of the RTL, in the instance that the sign-off command names, and saw
+the run fail. The sign-off runs then caught every one but the top's drain counter.
+
+=====  ====  ==================================================  ============================
+Level  No.   Mutant                                              Caught by
+=====  ====  ==================================================  ============================
+Top    1     Forwarding select of a pass right behind a pass on  ``test=observation``
+             the same word, overwrite term stuck at 1
+Top    9     A lane pair clock gate's test enable stuck at 1     ``test=observation``
+Top    12    Test-mode select of a sum memory's read data stuck  ``test=observation``
+             at 0
+Top    29    MBIST drain counter bit 2 inverted                  Survives, see below
+Top    107   Handshake response enable inverted                  ``test=handshake``
+Stage  2     A lane pair clock gate's enable stuck at 1          ``test=observation``
+Stage  21    Middle-stage valid of a lane pair without reset     ``test=observation``
+Stage  24    A carry-propagate term of a lane adder stuck at 0   ``test=carry``
+Stage  92    Lane-valid term of a lane pair's activity stuck     ``test=observation``
+             at 1
+Stage  95    Test-mode term of a macro's write enable stuck at   ``test=observation``
+             1 (also 104)
+Stage  96    An MBIST collar's read strobe stuck at 0            ``test=mbist`` with the short
+Stage  108   UNICAST term of a lane pair's activity stuck at 1   ``test=observation``
+=====  ====  ==================================================  ============================
+
+Most of these act only in test mode, where the observation registers feed the lanes. The
+twelve runs never use test mode under traffic, and in functional traffic the extra reads
+and clock edges they cause leave every output as it was. The forwarding select is one of
+them: no functional run put a first contribution one grant behind an active pass on its
+word, while the actions that the observation registers give in test mode do. The carry
+run catches 94 of the 129 propagate terms of a lane adder when each is stuck at 0 in a hand
+run. The other 35 change no sum under any operands, as tests/proofs/adder_terms.py proves
+with SBY term by term (129 proofs, 35 equivalent, 94 with a counterexample, which are the
+94 that the carry run catches). They are the groups that reach down to bit 0, where no
+carry comes in, and those of bit 31, which only feed the dropped carry out.
+
+The drain counter's mutant ends the drain after 12 cycles instead of 16, so done and the
+status rise four clk_core cycles sooner. We ran the mbist test by hand on the RTL and on
+the mutant with a stuck bit in the last word of stage 3 sum memory 3. The fail bit of a
+read reaches the controller three cycles after the controller broadcasts the read, so the
+last read's result is in well inside either drain. Both runs pass with status 0x88000,
+with done at core cycle 9,543 on the RTL and 9,539 on the mutant. The specification gives the run's length only as 8,960
+operation cycles plus a few, and a tester reads the status after 500 tck cycles, so no
+run that keeps to it can tell the two apart, and the bench does not pin done to the cycle.
+The mutant is not equivalent, since a capture inside those four cycles reads done, so no
+proof applies. It stays a weakness: the four spare cycles that the drain holds for
+pipeline registers in the south channel are not tested.
+
+The extra bench adds one Verilator build to each of the coverage and mutants checks. Its
+four runs take 0.4 s together, against 1.8 s for the twelve. The coverage check took 146 s
+instead of 72 s, but it runs beside the mutants check, which sets the pace and got faster
+with fewer survivors to try to prove. The three checks together took 544 s at commit
+9579b40 and 566 s at commit 17738bf, both at ``-j 2`` on one machine, so the bench adds no
+time to CI.
+
