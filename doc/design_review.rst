@@ -147,13 +147,13 @@ Review runs
 
 We answered N3, N4 and the mutants that survived the bench with four more bench runs and
 two directed runs, described in tb/README.rst. The bench runs stand as an extra bench in
-both sign-off configurations, since the design's own list holds the twelve runs that the
-sign-off command allows.
+both sign-off configurations (the stage's leaves out the handshake run), since the
+design's own list holds the twelve runs that the sign-off command allows.
 
-The figures below are from ``signoff run CONFIG --only bench,coverage,mutants``, for the
-top with ``-j 2`` at commit 9579b40 and before it at commit 17738bf, for the stage with
-``-j 3`` at commit 0dfe11c and before it in the reference build's last full sign-off run.
-Every run ends SIGNOFF PARTIAL with all three checks passing.
+The figures below are from ``signoff run CONFIG -j 3 --only bench,coverage,mutants`` at
+commit dc1117f for both levels. The top's figures before are from the same command, at
+-j 2 and commit 17738bf, the stage's from the reference build's last full sign-off run. Every run
+ends SIGNOFF PARTIAL with all three checks passing.
 
 =================================  ===================  ===================
 Mutants caught, all and control    Before               After
