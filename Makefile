@@ -103,6 +103,11 @@ checks:
 	  python3 tests/gate/gatesim.py --netlist $(TOP_VIEWS)/final.v --stage-netlist $(STAGE_VIEWS)/final.v \
 	    --chain-map $(TOP_VIEWS)/views/duckweed.chains --work $(CHECKS_DIR)/gate --run $$run || status=1; \
 	done; \
+	python3 tests/scan/observe.py --netlist $(STAGE_VIEWS)/final.v --chain-map $(STAGE_VIEWS)/views/duckweed_stage.chains \
+	  --net "gen_lane_pair[1].u_lane_pair.u_sum_memory.data[5]" \
+	  --expect "gen_lane_pair[1].u_lane_pair.u_sum_memory.observation[5]" --work $(SCAN_CHECKS)/observe || status=1; \
+	python3 tests/mbist/backgrounds.py --work $(CHECKS_DIR)/backgrounds || status=1; \
+	python3 tests/proofs/adder_terms.py --work $(CHECKS_DIR)/adder_terms || status=1; \
 	exit $$status
 
 # Supply sources for the top's IR-drop check, from its power grid

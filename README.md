@@ -8,7 +8,9 @@ sums back into the pass for multicast. It is built in ASAP7 at 1.0625 GHz as a t
 `duckweed` holding four identical hardened partitions `duckweed_stage`, 18 SRAM macros,
 full scan, MBIST and a JTAG TAP.
 
-![Routed top level: ingress region, four stages, output region](runs/top_routed.png)
+![Placement of the top level: the ingress region, the four stages and the output region, with the memories outlined](runs/top_placement.png)
+
+The routed layouts are in runs/ (`top_routed.png`, `stage_fourth_pass.png`).
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full
 sign-off run. The stage is signed off (`SIGNOFF PASS`). The top passes every timing,
