@@ -535,3 +535,9 @@ TEXT                               Macro
 ``u_bitmap_memory``                Bitmap memory
 ``u_job_memory``                   Job table
 =================================  ===========================
+
+Two more plusargs plant a fault in one word. ``+memory_stuck=SCOPE:WORD:BIT:VALUE`` makes
+bit ``BIT`` of word ``WORD`` read and store as ``VALUE``, and
+``+memory_short=SCOPE:WORD:BIT_A:BIT_B`` gives the two bits of that word the AND of their
+written values. ``SCOPE`` selects the macro as ``TEXT`` does above, and a value outside
+the memory stops the simulation.
