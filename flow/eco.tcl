@@ -206,30 +206,62 @@ global_route -end_incremental -congestion_report_file $report_dir/${target}_cong
 # The router can stop on a pin that it finds without an access point (DRT-1231), on a
 # net that the ECO did not touch. At the stage this was a scan enable pin with no changed
 # cell within 3 um. Such a net loses its wires too, and the route runs again.
-set drc_report $report_dir/${target}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} error]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempt == 3 || ![llength $blocked]} {
-    error $error
-  }
-  foreach {line name} $blocked {
-    set iterm [$block findITerm $name]
-    set net [$iterm getNet]
-    puts "Route again: [$net getName], for $name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_changed_nets {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} error]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || ![llength $blocked]} {
+      error $error
+    }
+    foreach {line name} $blocked {
+      set iterm [$block findITerm $name]
+      set net [$iterm getNet]
+      puts "Route again: [$net getName], for $name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  return $text
 }
-set channel [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+
+# Markers left against untouched wires
+# At the top, 929 new cells in the crowded ingress region left 512 markers that the
+# router held for 60 iterations, most of them against wires of nets that the ECO had
+# not touched. Every signal net named in a marker then loses its wires, and the route
+# runs again.
+set drc_report $report_dir/${target}_drc.rpt
+set text [route_changed_nets $drc_report]
+for {set round 1} {$round <= 2} {incr round} {
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {!$markers} {
+    break
+  }
+  set cleared 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "Markers: $markers, nets routed again: $cleared"
+  set text [route_changed_nets $drc_report]
+}
+set markers [regexp -all -line {^\s*violation type:} $text]
 
 set channel [open $report_dir/$target.rpt w]
 puts $channel [format "%-22s %d" eco_cells [llength $moved]]
