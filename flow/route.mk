@@ -44,13 +44,13 @@ $(OUT)/9_drt.odb: $(OUT)/8_grt.odb $(FLOW_DIR)/detail_route.tcl
 $(OUT)/9_drt.spef: $(OUT)/9_drt.odb $(FLOW_DIR)/extract.tcl
 	$(call run_step,9_extract,env EXTRACT_SOURCE=9_drt $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)
 
-$(OUT)/9_eco1.odb: $(OUT)/9_drt.odb $(OUT)/9_drt.spef $(FLOW_DIR)/eco.tcl
+$(OUT)/9_eco1.odb: $(OUT)/9_drt.odb $(OUT)/9_drt.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
 	$(call run_step,9_eco1,env ECO_ROUND=1 $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(OUT)/9_eco1.spef: $(OUT)/9_eco1.odb $(FLOW_DIR)/extract.tcl
 	$(call run_step,9_extract_eco1,env EXTRACT_SOURCE=9_eco1 $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)
 
-$(OUT)/9_eco2.odb: $(OUT)/9_eco1.odb $(OUT)/9_eco1.spef $(FLOW_DIR)/eco.tcl
+$(OUT)/9_eco2.odb: $(OUT)/9_eco1.odb $(OUT)/9_eco1.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
 	$(call run_step,9_eco2,env ECO_ROUND=2 $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.lefs &: $(OUT)/9_eco2.odb $(FLOW_DIR)/finish.tcl
