@@ -30,6 +30,12 @@ if {$::env(VIEW) eq "lef"} {
   close $channel
   file copy -force $build_dir/final.v $views_dir/$level.v
   file copy -force $build_dir/final.spef $views_dir/$level.spef
+
+  # The copies keep their sources' times, which left make taking the views for stale
+  # on every later call, and a top resumed after its tree was built from the tree again.
+  foreach copy [list $views_dir/$level.v $views_dir/$level.spef] {
+    file mtime $copy [clock seconds]
+  }
   exit
 }
 
