@@ -18,7 +18,6 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.dbu = 0.00025
-options.lefdef_config.produce_obstructions = False
 with open(os.environ["GDS_LEFS"]) as lef_list:
     options.lefdef_config.lef_files = lef_list.read().split()
 
@@ -28,27 +27,10 @@ top = layout.cell(top_name)
 if top is None:
     sys.exit(f"no cell {top_name} in {os.environ['GDS_DEF']}")
 
-# The kit ships no layout for the memories, so each memory placed at this level is drawn
-# as its LEF pins on the metal layers. A level above reads this GDS without the memory's
-# LEF, and would otherwise see the vias onto the memory's supply bars as bare metal.
-# Obstructions are left out, since they are not metal.
-layer_by_name = {layout.get_info(index).name: index for index in layout.layer_indexes()}
-pin_layers = {index: layer_by_name[name.removesuffix(".PIN")]
-              for name, index in layer_by_name.items() if name.endswith(".PIN")}
-memories = {index for index in top.each_child_cell() if allow_empty.fullmatch(layout.cell(index).name)}
-memory_pins = {}
-for index in memories:
-    memory = layout.cell(index)
-    memory_pins[index] = {drawn: db.Region(memory.shapes(pin)) for pin, drawn in pin_layers.items()}
-
 # Cells from LEF keep only their vias; their drawn views come from the GDS files.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-
-for index, pins in memory_pins.items():
-    for drawn, region in pins.items():
-        layout.cell(index).shapes(drawn).insert(region)
 
 # A block's GDS holds the platform's cells too. It is read last and overwrites, so that
 # no cell gets its shapes twice.
