@@ -106,7 +106,10 @@ figure, since the cuts did not move::
     drop/VDD pass 0.37371 % (at most 0.4), 2.62 mV at input1079 (3.213, 103.95)
     drop/VSS pass 0.33571 % (at most 0.4), 2.35 mV at clkbuf_memory_1 (16.956, 32.94)
 
-SEED_RESULT
+Since the deck samples windows, we ran the top's DRC once more with another draw
+(``--seed 2``, run ``so_top3_seed2``). Its windows took in parts of memories in stages
+1, 2 and 3, stage 1's among them for the first time, and it passed as well, with no
+M4.W.3 or M4.S.2 marker in the deck's reports.
 
 Results
 -------
@@ -121,6 +124,7 @@ Check                    Reference               First way, pins         Second 
 Top drc                  fail, 570 markers       open, 68 markers        pass, 0 markers
                          (M4.W.3 534,            (M4.S.2 68)
                          M4.S.2 36)
+Top drc, second draw     not run                 not run                 pass, 0 markers
 Top lvs                  pass                    pass                    pass
 Stage drc                pass, 0 markers         fail, 72 markers        pass, 0 markers
                                                  (M4.S.2 72)
