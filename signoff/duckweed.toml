@@ -129,6 +129,12 @@ from = ["test_mode"]
 reason = "set through the TAP before a test starts and held for the whole test"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist", "tap"]
+reason = "scan inputs, which the tester holds idle outside shift and capture (integration notes, Test patterns); a chain that starts on stage 0 takes scan_in straight to the stage's scan_in pin, whose first flop takes it only with scan_en high"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func", "mbist"]
