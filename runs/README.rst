@@ -34,6 +34,9 @@ counted before detailed routing.
    "fourth_pass, first ECO round", "stage, final report", "+1.1", "0", "+4.2", "0", "0", "25,267", "not recorded"
    "fourth_pass", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
    "fourth_pass", "top, sign-off", "+7.9", "0", "+4.1", "0", "570, inside the stages' memories", "34,957", "5,798"
+   "closure, flat", "top with stages, flat", "+2.8", "0", "-8.3", "n/a", "n/a", "136,030", "n/a"
+   "closure", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
+   "closure", "top, sign-off", "+2.8", "0", "+4.0", "0", "570, inside the stages' memories", "34,890", "5,784"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five
