@@ -279,5 +279,6 @@ What failed or went unchecked
 - The memory vias cut back to their cuts (``flow/pdn_stage.tcl``) came after this run.
   The flow has not yet built a stage with them that routes.
 - ``signoff run --release`` was not run. The top cannot pass it while rows stand open.
-- The make target ``handoff`` ran only on the fourth pass's databases, not on this
-  run's.
+- ``make handoff`` ran on this run's databases from the clone at commit bc4d2b1 and
+  wrote 29 files with their manifest, its own GDS and TAP-table checks passing. Its views
+  of the top were made after both sign-off runs and were not signed off themselves.
