@@ -237,8 +237,10 @@ record failed on figures that this work changed on purpose::
     fail exceptions: 31, recorded as 29 (within 0.02)
     fail max_delays_ns: 10.941, recorded as 0.941 (within 0.0188)
 
-``runs/signoff.csv`` was renewed from a run of exceptions and record with ``--record``
-on the same build. ``make checks`` passed everything but flat hold at FF: the reset
+The three figures that record found off were renewed in ``runs/signoff.csv`` by a run of
+exceptions and record with ``--record`` on the same build (exceptions 31, excepted
+endpoints 3,394, max_delays_ns 10.941). The other figures still stand as the fourth pass
+wrote them, since this run's were within the check's 2% of them. ``make checks`` passed everything but flat hold at FF: the reset
 simulations, clock slew in every mode, the cell count, both scan checks, the floorplan
 rules, the bumps, scan stitching, both shift simulations, the whole-netlist scan,
 RUNBIST and TAP runs, the memory observation run, the backgrounds run and the adder-term

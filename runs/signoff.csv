@@ -5,10 +5,10 @@ duckweed,bench_latency_cycles,17
 duckweed,cell_area_um2,5797.61
 duckweed,core_area_um2,47811
 duckweed,die_area_um2,48926.8
-duckweed,excepted_endpoints,2884
-duckweed,exceptions,29
+duckweed,excepted_endpoints,3394
+duckweed,exceptions,31
 duckweed,hold_slack_ns,0.004081
-duckweed,max_delays_ns,0.941
+duckweed,max_delays_ns,10.941
 duckweed,period_ns,0.941176
 duckweed,power_mw,289.512
 duckweed,setup_slack_ns,0.007909
