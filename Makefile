@@ -35,13 +35,26 @@ SCAN_CHECKS := $(CHECKS_DIR)/scan
 
 signoff:
 	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage finish gds views timing
-	$(MAKE) -f flow/flow.mk LEVEL=duckweed finish gds timing route-image $(TOP_VIEWS)/views/duckweed.chains
-	@# The top's IR check takes the stages' power from the stage's sign-off report, so the
-	@# stage's run comes first.
-	@status=0; \
-	signoff run signoff/duckweed_stage.toml -j $(THREADS) || status=1; \
-	signoff run signoff/duckweed.toml -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	@# The stage's sign-off runs beside the top's flow, and the project's checks beside the
+	@# top's sign-off, each into a log that is printed when it ends. The top's IR check
+	@# takes the stages' power from the stage's sign-off report, so the top's sign-off
+	@# waits for the stage's.
+	@mkdir -p $(BUILD_ROOT)/logs; status=0; \
+	signoff run signoff/duckweed_stage.toml -j $(THREADS) > $(BUILD_ROOT)/logs/signoff_duckweed_stage.log 2>&1 & \
+	stage_signoff=$$!; \
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed finish gds timing route-image $(TOP_VIEWS)/views/duckweed.chains; \
+	top_flow=$$?; \
+	wait $$stage_signoff || status=1; \
+	cat $(BUILD_ROOT)/logs/signoff_duckweed_stage.log; \
+	if [ $$top_flow != 0 ]; then \
+	  status=1; \
+	else \
+	  $(MAKE) checks > $(BUILD_ROOT)/logs/checks.log 2>&1 & \
+	  checks=$$!; \
+	  signoff run signoff/duckweed.toml -j $(THREADS) || status=1; \
+	  wait $$checks || status=1; \
+	  cat $(BUILD_ROOT)/logs/checks.log; \
+	fi; \
 	exit $$status
 
 # Hand-off views of the signed-off databases, with a manifest. The views come from the

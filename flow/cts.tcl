@@ -216,6 +216,74 @@ proc rehook_far_leaves {block} {
 
 rehook_far_leaves $block
 
+# Partition clock pins
+# The tree builder fed two stages' clock pins from one delay buffer placed between them,
+# 38 um from each, and at FF the pins saw 85 ps of slew. The stage's timing view is
+# written for a sharp clock edge, so flat timing found a stage register 18 ps later than
+# the view did, and a hold path into the stage failed by 8.3 ps. Each partition's clock
+# pin therefore gets a copy of its driver, fed from the driver's input and placed beside
+# the pin, so that the pin keeps its depth in the tree and takes a sharp edge.
+proc drive_partition_clock_pins {block} {
+  set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![llength [get_property $pin clocks]]} {
+        continue
+      }
+      set driver [driver_of_net $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+
+      # Beside the pin, outside the partition's nearest edge
+      set master [$driver getMaster]
+      lassign [center [$iterm getBBox]] x y
+      set box [$inst getBBox]
+      set gaps [dict create \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+      set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+      switch $side {
+        west {set location [list [expr {[$box xMin] - $halo - [$master getWidth]}] $y]}
+        east {set location [list [expr {[$box xMax] + $halo}] $y]}
+        south {set location [list [expr {$x - [$master getWidth] / 2}] [expr {[$box yMin] - $halo - [$master getHeight]}]]}
+        north {set location [list [expr {$x - [$master getWidth] / 2}] [expr {[$box yMax] + $halo}]]}
+      }
+
+      set buffer [odb::dbInst_create $block $master clkbuf_partition_$count]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block clknet_partition_$count]
+      $pin_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $pin_net
+      $iterm disconnect
+      $iterm connect $pin_net
+      puts [format "%s/%s on clkbuf_partition_%d, a copy of %s" [$inst getName] \
+        [[$iterm getMTerm] getName] $count [$driver getName]]
+
+      # The driver goes once it has no load left
+      if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+drive_partition_clock_pins $block
+
 # Memory clock pins onto the register tree
 # Each memory clock pin (25 fF, some fifteen flops' worth) gets a leaf buffer of its own,
 # fed by the net that feeds the nearest leaf of the memory's own clock, so that the pin
