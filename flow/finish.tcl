@@ -14,6 +14,67 @@ foreach tag $vt_tags {
 }
 filler_placement $fillers
 check_placement -verbose -report_file_name $report_dir/final_placement.rpt
+
+# Memory vias
+# pdngen draws the M4 of each via onto a memory bar as the whole crossing of strap and
+# bar, 96 nm tall and at most as wide as the strap. The top reads the stage's GDS
+# without the memories' bars, and there the deck's M4.W.3 forbids such a piece, and
+# those at the bars' pin ends stand 36 nm from the signal wires. Each is redrawn with
+# its M4 cut back to the row of cuts and 11 nm beyond its ends, as in the kit's VIA45.
+# This is done on the routed layout, not in the grid step. Drawn there, it changed the
+# global placement, and the stage's detailed routing still had 485 markers at its ninth
+# iteration. The cut-back pieces lie inside the ones that the router saw.
+set memory_boxes [lmap inst [instances_of fakeregfile_128x64] {$inst getBBox}]
+set enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+set trimmed_vias [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set inside 0
+      foreach box $memory_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+
+      set name [$via getName]
+      if {![dict exists $trimmed_vias $name]} {
+        set trimmed [odb::dbVia_create $block ${name}_row]
+        set cuts [lmap box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne "V4"} continue
+          set box
+        }]
+        set row_left [expr {[tcl::mathfunc::min {*}[lmap box $cuts {$box xMin}]] - $enclosure}]
+        set row_right [expr {[tcl::mathfunc::max {*}[lmap box $cuts {$box xMax}]] + $enclosure}]
+        set row_bottom [tcl::mathfunc::min {*}[lmap box $cuts {$box yMin}]]
+        set row_top [tcl::mathfunc::max {*}[lmap box $cuts {$box yMax}]]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getName] eq "M4"} {
+            odb::dbBox_create $trimmed $layer $row_left $row_bottom $row_right $row_top
+          } else {
+            odb::dbBox_create $trimmed $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+        dict set trimmed_vias $name $trimmed
+      }
+      odb::dbSBox_create $swire [dict get $trimmed_vias $name] $x $y [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+    }
+  }
+}
+
 connect_supply
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/final_$net.rpt
