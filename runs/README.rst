@@ -37,6 +37,9 @@ counted before detailed routing.
    "closure, flat", "top with stages, flat", "+2.8", "0", "-8.3", "n/a", "n/a", "136,030", "n/a"
    "closure", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
    "closure", "top, sign-off", "+2.8", "0", "+4.0", "0", "570, inside the stages' memories", "34,890", "5,784"
+   "release, flat", "top with stages, flat", "+9.3", "0", "+4.0", "n/a", "n/a", "135,941", "n/a"
+   "release", "stage, sign-off", "+9.4", "0", "+4.3", "0", "0", "25,285", "3,511"
+   "release", "top, sign-off", "+10.1", "0", "+4.0", "0", "0", "34,801", "5,776"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five

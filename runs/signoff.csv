@@ -2,31 +2,31 @@ name,figure,value
 duckweed,bench_bus_latency_cycles,5
 duckweed,bench_elements_per_kcycle,32000
 duckweed,bench_latency_cycles,17
-duckweed,cell_area_um2,5797.61
+duckweed,cell_area_um2,5776.36
 duckweed,core_area_um2,47811
 duckweed,die_area_um2,48926.8
 duckweed,excepted_endpoints,3394
 duckweed,exceptions,31
-duckweed,hold_slack_ns,0.004081
+duckweed,hold_slack_ns,0.004003
 duckweed,max_delays_ns,10.941
 duckweed,period_ns,0.941176
-duckweed,power_mw,289.512
-duckweed,setup_slack_ns,0.007909
+duckweed,power_mw,289.408
+duckweed,setup_slack_ns,0.010072
 duckweed,synth_cells,23687
-duckweed,timed_endpoints,136076
-duckweed,wire_length_um,385408
+duckweed,timed_endpoints,136081
+duckweed,wire_length_um,382875
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17
-duckweed_stage,cell_area_um2,3542.21
+duckweed_stage,cell_area_um2,3510.72
 duckweed_stage,core_area_um2,7047.18
 duckweed_stage,die_area_um2,7422.42
 duckweed_stage,excepted_endpoints,0
 duckweed_stage,exceptions,10
-duckweed_stage,hold_slack_ns,0.003934
+duckweed_stage,hold_slack_ns,0.004284
 duckweed_stage,period_ns,0.941176
-duckweed_stage,power_mw,61.2398
-duckweed_stage,setup_slack_ns,0.007309
+duckweed_stage,power_mw,61.5397
+duckweed_stage,setup_slack_ns,0.009423
 duckweed_stage,synth_cells,18467
 duckweed_stage,timed_endpoints,47451
 duckweed_stage,wire_length_um,280021

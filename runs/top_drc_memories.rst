@@ -148,3 +148,7 @@ grid, power and ir at the stage and drc and lvs at the top. The other checks rea
 same database apart from the supply vias' M4 inside the memories, but were not run.
 Every DRC count comes from sampled windows. Our own check of the vias' M4 covered the
 four memories whole, but on the power-grid step's result, not on the routed one.
+
+The release run (record "Both levels: release run") applies the cut-back in the finish
+step instead, on the routed stage, so the stage's placement and routing stay those of
+the reference. There the stage and the top passed sign-off in full, drc included.

@@ -12,21 +12,19 @@ full scan, MBIST and a JTAG TAP.
 
 The routed layouts are in runs/ (`top_routed.png`, `stage_fourth_pass.png`).
 
-The design is **not signed off**. Both levels were built from a clean checkout and
-signed off in the closure run (runs/closure.rst, commit 5bd43b9 brought forward to
-bda910e during the run). The stage is signed off (`SIGNOFF PASS`, 29 checks). The top
-passes every timing, clock, IR drop, LVS, RTL comparison and simulation check. Its DRC is
-open under a row of the command's own, and its crossings check, which failed on three
-scan inputs in that run, passes with the entry added after it. Flat timing of the top
-with the stages misses hold at FF by 8.3 ps. The RTL is frozen as of commit 98b3534;
-later RTL changes need a reason recorded in runs/ (design specification, RTL freeze).
+Release 1.0 is commit ac2c401. One uninterrupted `make signoff` from a clean checkout of
+it (the release run, runs/release.rst) gave `SIGNOFF PASS` at both levels, the stage on
+29 checks and the top on 30, and every one of the project's checks passed. The release
+bars (`signoff run --release`) were then applied to both levels on the same build, with
+the results given under Open items. The RTL is frozen as of commit 98b3534; later RTL
+changes need a reason recorded in runs/ (design specification, RTL freeze).
 
 ## Targets and results
 
-Each figure names the run that made it. Stage and top figures, and those of the project's
-own scripts, come from the closure run (runs/closure.rst), and the bench figures from the
-sign-off command's bench check at both levels in that run. Power and IR drop rest on the memories' estimated
-power, since they have no characterised power, and are estimates.
+Each figure comes from the release run (runs/release.rst): the sign-off command's runs at
+both levels, its bench check for the bench figures, and the project's own scripts as
+named. Power and IR drop rest on the memories' estimated power, since they have no
+characterised power, and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,16 +32,18 @@ power, since they have no characterised power, and are estimates.
 | Input-to-output latency | at most 18 cycles | 16 fresh, 17 recirculated | bench `+test=workload` |
 | Pass-through bus latency | at most 5 cycles | 5 | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100%, 100% (stage and top) | sign-off coverage check |
-| Stage setup and hold, every mode and corner | 0 ps | +9.4 ps (setup), +4.3 ps (hold) | runs/closure.rst |
-| Stage DRC, LVS, routing | clean | clean | runs/closure.rst |
-| Stage IR drop | at most 0.4% | 0.374% VDD, 0.336% VSS (estimate) | runs/closure.rst |
-| Top setup, every mode and corner | 0 ps | +2.8 ps (func, mbist and tap, SS) | runs/closure.rst |
-| Top hold, every mode and corner | 0 ps | +4.0 ps (FF) | runs/closure.rst |
-| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 20.0 ps (SS), 24.5 ps | runs/closure.rst |
-| Top flattened with the stages | 0 ps | setup +2.8 ps (func, mbist and tap, SS); hold -8.3 ps (every mode, FF) | `scripts/flat_timing.tcl`, runs/closure.rst |
-| Top DRC, LVS, routing | clean | LVS and routing clean; DRC 570 markers, all inside the stages' memories (see below) | runs/closure.rst |
-| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.64% VDD, 1.83% VSS (estimate) | runs/closure.rst |
-| Routed cells, all levels | the plan's 136,032, within 3% | 136,030 (4 x 25,285 + 34,890) | `scripts/count_cells.tcl`, design specification (Cell budget) |
+| Stage setup and hold, every mode and corner | 0 ps | +9.4 ps (setup), +4.3 ps (hold) | stage sign-off |
+| Stage DRC, LVS, routing | clean | clean | stage sign-off |
+| Stage IR drop | at most 0.4% | 0.374% VDD, 0.336% VSS (estimate) | stage sign-off |
+| Stage die area | at most 7,430 um2 | 7,422 um2 | stage sign-off |
+| Top setup, every mode and corner | 0 ps | +10.1 ps (func, mbist and tap, SS) | top sign-off |
+| Top hold, every mode and corner | 0 ps | +4.0 ps (FF) | top sign-off |
+| Top clock skew and clock-pin slew | 47 ps at port registers, 60 ps at TT | 17.7 ps (SS), 24.5 ps | top sign-off |
+| Top flattened with the stages | 0 ps | setup +9.3 ps (SS), hold +4.0 ps (FF), every mode | `scripts/flat_timing.tcl` |
+| Top DRC, LVS, routing | clean | clean | top sign-off |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.64% VDD, 1.83% VSS (estimate) | top sign-off |
+| Top die area | at most 49,000 um2 | 48,927 um2 | top sign-off |
+| Routed cells, all levels | the plan's 136,032, within 3% | 135,941 (4 x 25,285 + 34,801) | `scripts/count_cells.tcl`, design specification (Cell budget) |
 | SLVT share | at most 35% | 14.0% | `scripts/count_cells.tcl` |
 | Stage shape and starting utilisation | 1.5:1, 52% | 1.517, 51.98% | `scripts/check_floorplan.tcl` |
 | Channels between stages | at most 12 um | 6 um | `scripts/check_floorplan.tcl` |
@@ -83,40 +83,37 @@ It runs `signoff run` with `--only lock,design,bench,coverage,mutants` on the to
 floorplan and scan checks, and `signoff run --early` on both levels, all in `build/ci/`.
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the sign-off
-command on each, the stage first, since the top's IR check takes the stages' power from
-the stage's report. It then runs `make checks`, the project's own checks on the final
-views: the reset simulations, flat timing and clock-tree slew of the top in every mode at
-SS and FF, the cell count, the scan checks and shift simulations, the floorplan checks,
-the simulations of the whole final netlist (scan, RUNBIST and TAP), the memory
-observation and background runs, the adder-term proof, and a comparison of
-`signoff/duckweed.bumps.toml` with the top's grid. It takes several
-hours. `make bumps` writes that file again after a change to the top's grid. A level is
+command on each and `make checks`, the project's own checks on the final views: the
+reset simulations, flat timing and clock-tree slew of the top in every mode at SS and FF,
+the cell count, the scan checks and shift simulations, the floorplan checks, the
+simulations of the whole final netlist (scan, RUNBIST and TAP), the memory observation
+and background runs, the adder-term proof, and a comparison of
+`signoff/duckweed.bumps.toml` with the top's grid. The stage's sign-off runs beside the
+top's flow, and the checks beside the top's sign-off, each into a log under `build/logs`
+that is printed when it ends. The top's sign-off waits for the stage's, since its IR
+check takes the stages' power from the stage's report. At `THREADS=8` the release run
+took a little over three hours. `make bumps` writes that file again after a change to the top's grid. A level is
 built by hand with `make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` (or
 `LEVEL=duckweed`). `make handoff` then writes the chip team's views of both signed-off
 levels, with a manifest, into `build/handoff` (integration notes, Hand-off views).
 
 ## Open items
 
-Every miss that a check reports stands in `signoff/pending` with its figure and the run
-that measured it. In the order we mean to take them:
+No row stands open at either level, so `signoff/pending` is gone. What the checks do not
+bind, and what we know to be unfinished, is this:
 
-- Flat hold at FF, -8.3 ps in every mode, from the top's bus registers into stage 0.
-  The stages' registers see clk_core 32 to 43 ps (FF) and 57 to 68 ps (SS) after the
-  top's own, although the plan has them match. Moving the stage pins up their delay
-  chains after the tree made this worse and was taken out again; the next attempt gives
-  each stage pin a buffer of its own (runs/closure.rst).
-- `duckweed:drc`, a row of the command's own (reason starting `tool:`). The top's DRC
-  does not draw the LEF pins of the sum memories inside the stage's GDS, so the V4
-  enclosures under the stage's memory straps read as stand-alone M4, and all 570
-  markers lie inside those memories. The stage's own DRC passes. Cutting the memory
-  vias' M4 back to their cuts clears them on the fourth pass's routing
-  (runs/top_drc_memories.rst). That grid step is in `flow/pdn_stage.tcl` since commit
-  1524ca8, after the closure run, and no stage has yet been built and routed with it.
-- The closure run was not one uninterrupted `make signoff`, and the flow at the head of
-  `main` (the grid step above and the stage pins left as the tree builds them) has not
-  yet built both levels. Release 1.0 waits for that run.
+- The stages' registers still see clk_core after the top's own, by 24 to 35 ps at FF
+  and 41 to 66 ps at SS in flat timing, where the plan allows 15 ps. Flat timing passes
+  in every mode. Two attempts have moved the stage clock pins; a third would set the
+  tree's target at each pin (runs/release.rst).
+- Scan stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5%
+  that we aimed at.
+- The top's bench leaves one drawn mutant alive, one bit of the MBIST drain counter. It
+  moves done four cycles earlier, which only a RUNBIST run abandoned within those four
+  cycles would show, and the interface specification does not give done's exact cycle.
+  No test catches it yet (Duckweed-INA design review).
+- The memories have typical timing views only and no characterised power, so the timing
+  of paths through them, power and IR drop are estimates.
 
 The benches reach 100% of lines and branches at both levels and pass the mutant bars. In
-the closure run the top's bench caught 29 of 30 drawn mutants and the stage's 30 of 30.
-The one survivor at the top, one bit of the MBIST drain counter, only moves done by four
-cycles, which the specification does not fix (Duckweed-INA design review).
+the release run the top's bench caught 29 of 30 drawn mutants and the stage's 30 of 30.
