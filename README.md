@@ -15,9 +15,10 @@ The routed layouts are in runs/ (`top_routed.png`, `stage_fourth_pass.png`).
 Release 1.0 is commit ac2c401. One uninterrupted `make signoff` from a clean checkout of
 it (the release run, runs/release.rst) gave `SIGNOFF PASS` at both levels, the stage on
 29 checks and the top on 30, and every one of the project's checks passed. The release
-bars (`signoff run --release`) were then applied to both levels on the same build, with
-the results given under Open items. The RTL is frozen as of commit 98b3534; later RTL
-changes need a reason recorded in runs/ (design specification, RTL freeze).
+bars (`signoff run --release`), applied then to both levels on the same build, passed at
+both with nothing open (runs/release.rst, section Release bars). The RTL is frozen as
+of commit 98b3534; later RTL changes need a reason recorded in runs/ (design
+specification, RTL freeze).
 
 ## Targets and results
 
