@@ -18,8 +18,8 @@ the top its GDS 88 minutes later, and the whole run ended after 184 minutes with
 ``make`` returning 0.
 
 The stage came out as in the closure run, with the same 25,285 cells and the same
-slacks, since its placement and routing did not change. The top's two ECO rounds added
-773 and 73 cells. Their first routes left 205 and 48 markers, and the second route of
+slacks, since its placement and routing did not change. The top's two ECO rounds added,
+resized or moved 773 and 73 cells. Their first routes left 205 and 48 markers, and the second route of
 each, in a session of its own, left none.
 
 An earlier start of this run, at commit 8f476dd with the cut-back still in the grid step,
