@@ -403,19 +403,25 @@ bits. In the march, 0 means the background and 1 its inverse. The controller iss
 read or one write per cycle over addresses 0 to 127. Each memory's collar skips addresses
 beyond its depth and compares its read data with the expected data locally. A 1R1W
 memory is read on its read port and written on its write port, never both in one cycle.
-One run takes 7 x 10 x 128 = 8,960 operation cycles, plus a few cycles for the broadcast
-registers.
+One run takes 7 x 10 x 128 = 8,960 operation cycles.
 
 The run is started from the TAP. While RUNBIST is the current instruction and the TAP
 controller is in Run-Test/Idle, the RUNBIST request is high. When the synchronised request
 rises, both readys and core_ready fall. The march starts only after the last accepted pass
-has left the output stage, 18 cycles later. When it ends, done is set. The result (done,
-go and one sticky fail bit per macro) is held until the next run starts or a core reset.
+has left the output stage, 18 cycles later, and takes 8,961 cycles, one more than its
+operations for the broadcast registers. The controller then waits 16 cycles, so that the
+compares of the last reads can reach it through the stages' south-edge registers, and
+sets done. Done is therefore set at the clk_core rising edge 8,995 cycles after the edge
+at which the readys fall. The result (done, go and one sticky fail bit per macro) is held
+until the next run starts or a core reset.
 
 When the request falls (the TAP leaves Run-Test/Idle or changes instruction), the core
 runs the initialisation, sets TABLE.CLEARED and resumes traffic. A request that falls
-before the run has ended abandons it, and done stays low. Software must therefore
-reprogram the job table and clear the slots after every MBIST run.
+before the run has ended abandons it, and done stays low. The fall crosses the two-flop
+synchroniser and the core's mode register, and stops the controller at the fourth
+clk_core rising edge after it. A request that falls before the edge three cycles ahead of
+done's edge therefore abandons the run, and one that falls after that edge leaves done
+set. Software must reprogram the job table and clear the slots after every MBIST run.
 
 The status holds one sticky fail bit per macro, in the order of the RUNBIST register
 (see TAP). Sum memory ``m`` of stage ``k`` holds lanes 2m and 2m+1 of that stage.
