@@ -164,7 +164,8 @@ Stage                              27 of 30, 15 of 20   30 of 30, 20 of 20
 
 Every survivor but one got a run that catches it. We first applied each mutant by hand
 to a scratch copy of the RTL, in the instance that the sign-off command names, and saw
-the run fail. The sign-off runs then caught every one but the top's drain counter.
+the run fail. The sign-off runs then caught every one but the top's drain counter,
+which a later change to ``test=reset_tap`` catches (see below).
 
 =====  ====  ==================================================  ============================
 Level  No.   Mutant                                              Caught by
@@ -174,7 +175,7 @@ Top    1     Forwarding select of a pass right behind a pass on  ``test=observat
 Top    9     A lane pair clock gate's test enable stuck at 1     ``test=observation``
 Top    12    Test-mode select of a sum memory's read data stuck  ``test=observation``
              at 0
-Top    29    MBIST drain counter bit 2 inverted                  Survives, see below
+Top    29    MBIST drain counter bit 2 inverted                  ``test=reset_tap``
 Top    107   Handshake response enable inverted                  ``test=handshake``
 Stage  2     A lane pair clock gate's enable stuck at 1          ``test=observation``
 Stage  21    Middle-stage valid of a lane pair without reset     ``test=observation``
@@ -199,16 +200,24 @@ with SBY term by term (129 proofs, 35 equivalent, 94 with a counterexample, whic
 carry comes in, and those of bit 31, which only feed the dropped carry out.
 
 The drain counter's mutant ends the drain after 12 cycles instead of 16, so done and the
-status rise four clk_core cycles sooner. We ran the mbist test by hand on the RTL and on
-the mutant with a stuck bit in the last word of stage 3 sum memory 3. The fail bit of a
-read reaches the controller three cycles after the controller broadcasts the read, so the
-last read's result is in well inside either drain. Both runs pass with status 0x88000,
-with done at core cycle 9,543 on the RTL and 9,539 on the mutant. The specification gives the run's length only as 8,960
-operation cycles plus a few, and a tester reads the status after 500 tck cycles, so no
-run that keeps to it can tell the two apart, and the bench does not pin done to the cycle.
-The mutant is not equivalent, since a capture inside those four cycles reads done, so no
-proof applies. It stays a weakness: the four spare cycles that the drain holds for
-pipeline registers in the south channel are not tested.
+status rise four clk_core cycles sooner. The fail bit of a read reaches the controller
+three cycles after the controller broadcasts the read, so the last read's result is in
+well inside either drain. A hand run of the mbist test with a stuck bit in the last word
+of stage 3 sum memory 3 read status 0x88000 on both. Only done's edge tells them apart. The interface specification first gave the run's length as 8,960
+operation cycles plus a few, so no run could tell the two apart, and the mutant survived.
+
+The specification now gives done's edge exactly (section MBIST): 8,995 clk_core cycles
+after the edge at which the readys fall, with a request that falls before the edge three
+cycles ahead of it abandoning the run. ``test=reset_tap`` ends two runs by leaving
+Run-Test/Idle in mid-cycle, one cycle either side of that edge, and requires status 0 and
+then 0xC0000. The mutant reads 0xC0000 in the first. We applied it by hand to a scratch
+copy of the RTL and saw the run fail with that message. Then ``signoff run
+signoff/duckweed.toml -j 4 --only bench,coverage,mutants,gatesim`` at commit 3959357
+passed all four checks, and caught the mutant with ``test=reset_tap``. The top's bench
+and extra bench now catch 30 of 30 drawn mutants and 20 of 20 in control logic, and the
+design's own bench alone 27 of 30 (90%) and 19 of 20. The same command on the stage
+passed too, at 30 of 30 and 20 of 20. The reset_tap run now ends at 29 us of simulated
+time instead of 10 us.
 
 The extra bench adds one Verilator build to each of the coverage and mutants checks. Its
 four runs take 0.4 s together, against 1.8 s for the twelve. The coverage check took 146 s

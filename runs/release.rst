@@ -198,6 +198,37 @@ bench then catches 86.7% of the drawn mutants and the stage's 90.0%, against the
 from 385,408 to 382,875 um, and the stage's setup slack from 7.3 to 9.4 ps. The hold
 slacks moved by under 0.4 ps and the other figures by under 1%.
 
+Bench change after the release
+------------------------------
+
+The release run left one drawn mutant alive at the top, bit 2 of the MBIST drain
+counter, which sets done four cycles early. Commit 3959357 gives done's exact edge in the
+interface specification and adds two RUNBIST runs to ``test=reset_tap`` that leave
+Run-Test/Idle one cycle either side of the last edge that abandons a run (Duckweed-INA
+design review, section Review runs). It changes only the bench and the documents, so
+we applied the release bars to this run's build again from a checkout of that commit::
+
+    signoff run signoff/duckweed_stage.toml --release -j 6 --out build/s8/stage_release
+    signoff run signoff/duckweed.toml --release -j 8 --out build/s8/top_release
+
+Both passed, with nothing open::
+
+    SIGNOFF PASS duckweed_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS duckweed: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================================  ==============  ==================
+Mutants caught by the design's bench   Release run     Commit 3959357
+=====================================  ==============  ==================
+Top, all                               86.7%           90.0%
+Top, control logic                     95.0%           95.0%
+Stage, all                             90.0%           90.0%
+Stage, control logic                   75.0%           75.0%
+=====================================  ==============  ==================
+
+Every other figure in both reports equals the release run's, except the top's bench
+time, 1.5 s before and 2.6 s now for the longer reset_tap run. Counted with the extra
+bench, which the bars leave out, the top's benches now catch 30 of 30.
+
 What failed or went unchecked
 -----------------------------
 

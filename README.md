@@ -109,12 +109,15 @@ bind, and what we know to be unfinished, is this:
   tree's target at each pin (runs/release.rst).
 - Scan stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5%
   that we aimed at.
-- The top's bench leaves one drawn mutant alive, one bit of the MBIST drain counter. It
-  moves done four cycles earlier, which only a RUNBIST run abandoned within those four
-  cycles would show, and the interface specification does not give done's exact cycle.
-  No test catches it yet (Duckweed-INA design review).
 - The memories have typical timing views only and no characterised power, so the timing
   of paths through them, power and IR drop are estimates.
 
 The benches reach 100% of lines and branches at both levels and pass the mutant bars. In
 the release run the top's bench caught 29 of 30 drawn mutants and the stage's 30 of 30.
+The survivor, one bit of the MBIST drain counter, moved done four cycles earlier. The
+interface specification now gives done's exact edge, and the reset_tap run ends two
+RUNBIST runs on either side of it. With that, the top's benches catch 30 of 30 (sign-off
+function checks at commit 3959357 on the release build, Duckweed-INA design review,
+section Review runs). Later commits than release 1.0 change only the bench and the
+documents, and the release bars passed at both levels again at commit 3959357 on the
+release run's build (runs/release.rst, section Bench change after the release).
