@@ -24,6 +24,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Memories as registers
+# An array that the RTL shifts or resets whole is inferred as a memory, and synthesis
+# would widen it to one word whose flops no longer carry the RTL's names. Mapping it to
+# registers first keeps a flop for each bit under the RTL's name, so that sign-off pairs
+# them with the RTL by name.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 # -noabc keeps the adders' structure for the delay-oriented mapping below.
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -224,28 +224,43 @@ command::
           u_bitmap_memory.u_macro/raddr_in[0], ...
 
 ``equiv`` passes, so the final netlist matches its synthesis, and the synthesised
-netlist passes ``rtl`` on its own. We ran ``--only rtl`` on the steps of both builds to
-find the step that brings the failure:
+netlist passes ``rtl`` on its own. We ran ``--only rtl`` on the steps of both builds, and
+on copies of their databases edited by probe scripts, to find what brings the failure:
 
-============================================================  ======
-Database given as ``final.odb``                               rtl
-============================================================  ======
-Trial, after the grid step (``3_pdn``)                        pass
-Release 1.0, after stitching (``5_stitch``)                   pass
-Release 1.0, after the scan step, chains not yet stitched     fail
-Trial, after stitching, chains ordered by clock gate          fail
-Trial scan step, stitched with release 1.0's order            fail
-Trial scan step without shared ties, release 1.0's order      fail
-============================================================  ======
+==============================================================  ======
+Database given as ``final.odb``                                 rtl
+==============================================================  ======
+Trial, after the grid step (``3_pdn``)                          pass
+Release 1.0, after stitching (``5_stitch``)                     pass
+Release 1.0, after the scan step, chains not yet stitched       fail
+Trial, after stitching, chains ordered by clock gate            fail
+Trial scan step, stitched with release 1.0's order              fail
+Trial scan step without shared ties, release 1.0's order        fail
+Trial after stitching, tck flops rebuilt as scan flops          fail
+Release 1.0 after stitching, SI pins of 20 flop pairs swapped   pass
+Release 1.0 after stitching, SI pins of 2,000 pairs swapped     fail
+The same, delay line flops renamed as the RTL names them        pass
+==============================================================  ======
 
-Release 1.0's unstitched scan step fails in the same 19 registers, so that row says only
-that the check cannot judge a netlist whose scan inputs still loop to their own flops.
-The last three rows leave one change of the trial's scan step that release 1.0's
-stitched netlist lacks: the TAP's tck flops are plain flops. One failing register,
-``u_tap.idcode_register[30]``, is such a flop, and the other 18 lie outside the TAP. We
-have not found why the check then fails to pair them. Until we do, release 1.1 waits on
-it: a layout that fails this check is not released, and the TAP's flops do not go back
-to scan flops without a cause.
+Swapping scan inputs changes no register's next state while scan_en is 0, which is the
+only mode that the check compares, yet 2,000 swaps on release 1.0's passing netlist
+brought the same 19 failing registers. So the verdict followed the chain order, and the
+TAP's plain flops were not the cause. The 55 RTL registers that found no partner in the
+failing runs are the event counters' delay line (48 flops), and registers that synthesis
+merged with a twin (``operation_slot_q``, the second MBIST collar's compare registers
+and ``idcode_register[31]``). The 19 failing registers are the ones that those feed.
+Synthesis infers the delay line, an array that the RTL shifts and resets whole, as a
+memory and widens it into one word, so its flops are named ``delay_line[0][0]`` to
+``delay_line[0][47]`` where the RTL has ``delay_line[0][0]`` to ``delay_line[11][3]``.
+The check must then pair them by function, and that pairing came out differently with
+each chain order. Once the flops were renamed to the RTL's names the same shuffled
+netlist passed.
+
+Synthesis now maps memories to registers before generic synthesis (``flow/synth.tcl``,
+section Memories as registers), so the delay line keeps the RTL's names and the check
+pairs it by name. The top's synthesis with this change, stitched by the trial's flow,
+passes in 44 s, and so does the same database with the SI pins of 2,000 flop pairs
+swapped (40 s). The merged registers still pair by function, and both runs paired them.
 
 Scan stitching
 --------------
@@ -263,7 +278,8 @@ have not yet been run together, and the aim of 4.5% is met by neither.
 What failed or went unchecked
 -----------------------------
 
-- The top's ``rtl`` check fails (section above).
+- The trial's top fails ``rtl`` (section above). The synthesis change that cures it has not yet
+  been laid out beyond stitching.
 - The trial's stage has no routed ECO: sign-off finds setup -25.5 ps on 11 endpoints,
   hold -0.7 ps on one scan link and 27 slew misses, and flat timing finds the same paths
   inside the stage. The stage's ECO has since finished in a run of its own, with every
