@@ -240,8 +240,12 @@ The header gives the chain's ports, its counts of flops and lockup latches, and 
 scan_out carries scan_in inverted. A cell line gives the flop's shift position (``-``
 for a latch), its kind, its cell, the clock port at the root of its clock, the polarity
 of its output against scan_in (``+`` for the same value, ``-`` for the inverse) and its
-instance. The top's map expands each stage's segment, with the stage's instance name
-before a ``/``. In the fourth pass the top's chains hold 888 or 889 flops each, 28,435 in
+instance. Synthesis stores some registers inverted, so that a pipeline needs no inverter
+between its flops, and names such a flop with ``_inverted`` before its ``$``, as in
+``sum\[43\]_inverted$_DFF_P_``. That flop holds the complement of the RTL's register
+``sum[43]``, so a pattern tool that loads or reads registers by their RTL names inverts
+the value there. The top's map expands each stage's segment, with the stage's instance
+name before a ``/``. In the fourth pass the top's chains hold 888 or 889 flops each, 28,435 in
 all, with 161 lockup latches, and the shift simulation of the project checks moved a
 pattern through all 32 chains at both levels.
 

@@ -632,10 +632,11 @@ strip the order charges a link between two gates' flops 3 um on top of its lengt
 that a chain runs through one gate's flops before it moves to the next.
 
 **Register polarity.** A flop that gives only QN can hold its register inverted, so that
-QN feeds the next register's D with no inverter between them. We tried this in
-synthesis, and sign-off's comparison with the RTL cannot pair a register so held
-(runs/register_polarity.rst), so the registers keep release 1.0's polarity and the Q
-inverters stay.
+QN feeds the next register's D with no inverter between them. Synthesis chooses each
+register's polarity for the fewest inverters and names a flop so held with the suffix
+``_inverted``, so that sign-off's comparison with the RTL pairs it by function (run
+record "Register polarity"). At synthesis this takes the stage from 18,467 cells to
+15,435 and the top from 23,682 to 19,113.
 
 **Stage clock target.** Each stage's registers are to see clk_core within 15 ps of the
 top's mean register arrival at SS and FF. The stage's timing view does not give its

@@ -94,10 +94,9 @@ image: $(OUT)/reports/6_dpl.png
 abstract: $(addprefix $(OUT)/$(LEVEL),$(VIEW_SUFFIXES))
 
 # Register polarity
-# REGISTER_POLARITY = 1 stores registers inverted where that spares a Q inverter. It is
-# off, since sign-off's comparison with the RTL cannot pair an inverted register
-# (runs/register_polarity.rst). The pass is built against the Yosys on the path.
-REGISTER_POLARITY ?= 0
+# REGISTER_POLARITY = 1 stores registers inverted where that spares a Q inverter, under
+# names of their own (flow/synth.tcl). The pass is built against the Yosys on the path.
+REGISTER_POLARITY ?= 1
 export REGISTER_POLARITY
 POLARITY_PASS := $(if $(filter 1,$(REGISTER_POLARITY)),$(OUT)/register_polarity.so)
 

@@ -40,7 +40,10 @@ struct RegisterPolarityPass : public Pass {
 		log("\n");
 		log("Chooses a polarity for each selected single-bit flop with a clock and no\n");
 		log("asynchronous control, for a library whose flops give only QN, and stores the\n");
-		log("chosen ones inverted: NOT before D, NOT after Q, the flop keeping its name.\n");
+		log("chosen ones inverted: NOT before D, NOT after Q. A flop stored inverted is\n");
+		log("renamed with the suffix before its first '$' (a flop 'x[3]$_DFF_P_' becomes\n");
+		log("'x[3]_inverted$_DFF_P_'), so that no tool pairs it with the upright register\n");
+		log("by name.\n");
 		log("A flop stored inverted then gives the register's true value on QN, and\n");
 		log("dfflibmap's own NOT on QN and ABC cancel or absorb the NOTs. Unselected\n");
 		log("flops keep their polarity. Run it on a flat design after generic synthesis\n");
@@ -54,13 +57,17 @@ struct RegisterPolarityPass : public Pass {
 		log("trees, which are solved exactly.\n");
 		log("\n");
 		log("    -list <file>\n");
-		log("        write the names of the registers stored inverted, one a line\n");
+		log("        write the new names of the registers stored inverted, one a line\n");
+		log("\n");
+		log("    -suffix <text>\n");
+		log("        the suffix of a flop stored inverted (default: _inverted)\n");
 		log("\n");
 	}
 
 	void execute(std::vector<std::string> args, RTLIL::Design *design) override
 	{
 		std::string list_file;
+		suffix = "_inverted";
 
 		log_header(design, "Executing REGISTER_POLARITY pass.\n");
 
@@ -68,6 +75,10 @@ struct RegisterPolarityPass : public Pass {
 		for (argidx = 1; argidx < args.size(); argidx++) {
 			if (args[argidx] == "-list" && argidx + 1 < args.size()) {
 				list_file = args[++argidx];
+				continue;
+			}
+			if (args[argidx] == "-suffix" && argidx + 1 < args.size()) {
+				suffix = args[++argidx];
 				continue;
 			}
 			break;
@@ -90,6 +101,8 @@ struct RegisterPolarityPass : public Pass {
 				list << name << "\n";
 		}
 	}
+
+	std::string suffix;
 
 	void run(Module *module, Design *design, std::vector<std::string> &inverted_names)
 	{
@@ -290,10 +303,20 @@ struct RegisterPolarityPass : public Pass {
 			if (!reg.inverted)
 				continue;
 			log_assert(!reg.fixed);
-			inverted_names.push_back(log_id(reg.cell->name));
 			FfData ff(&initvals, reg.cell);
 			ff.flip_bits({0});
-			ff.emit();
+			Cell *cell = ff.emit();
+
+			// New name
+			std::string name = cell->name.str();
+			size_t at = name.find('$', 1);
+			if (at == std::string::npos)
+				at = name.size();
+			IdString new_name = name.substr(0, at) + suffix + name.substr(at);
+			if (module->cell(new_name) != nullptr)
+				log_error("Cannot rename %s: %s exists.\n", log_id(cell->name), log_id(new_name));
+			module->rename(cell, new_name);
+			inverted_names.push_back(log_id(new_name));
 			count++;
 		}
 		log("%s: %d flops, %d free to invert, %d linked to a flop, %d cycles cut, %d stored inverted.\n",

@@ -48,16 +48,22 @@ opt -purge
 
 # Register polarity
 # A register stored inverted gives its true value on QN, so along a pipeline every other
-# register is stored inverted and no inverter stays between them. Registers that other
-# files read at the flop's output keep their polarity: test_mode and mbist_enable (the
-# SDCs' case analysis), the TAP on tck, the MBIST controller, the synchronisers, the
-# stage's reset register and the registers before a clock gate's enable.
+# register is stored inverted and no inverter stays between them. Such a flop is named
+# with the suffix _inverted (x[3]_inverted$_DFF_P_), so that sign-off pairs it with the
+# RTL's register by function and not by name. Registers that other files read at the
+# flop's output or by name keep their polarity: test_mode and mbist_enable (the SDCs'
+# case analysis), the TAP on tck, the MBIST controller, the synchronisers, the stage's
+# reset register, the registers before a clock gate's enable, and the sources of the
+# clock-domain crossings that the sign-off configuration names.
 if {$::env(REGISTER_POLARITY)} {
   plugin -i $out_dir/register_polarity.so
   select -set fixed_registers {c:*test_mode$*} {c:*mbist_enable$*} w:tck {%co:+[C]} \
     a:src=*duckweed_mbist_controller.sv* a:src=*duckweed_synchronizer.sv* {c:*reset_n$*} \
     t:ICG* {%ci:+[ENA]} %cie* {%ci:+[Q]}
-  yosys register_polarity -list $out_dir/inverted_registers.txt t:*DFF* @fixed_registers %d
+  select -set crossing_registers {c:core_acknowledge$*} {c:core_ready$*} {c:fabric_request$*} \
+    {c:runbist_request$*} {c:request_write$*} {c:request_write_data*} {c:request_address*} \
+    {c:response_error$*} {c:response_read_data*} {c:mbist_status*}
+  yosys register_polarity -list $out_dir/inverted_registers.txt t:*DFF* @fixed_registers %d @crossing_registers %d
 }
 
 # Flops

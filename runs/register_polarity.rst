@@ -8,9 +8,10 @@ complement of the next value, and QN then gives the register upright. Along a pi
 every other register is so stored, and QN feeds the next D with no inverter between them.
 
 We tried this in synthesis, with the layout flow unchanged, and judged it on the
-synthesised netlist of each level before any layout. Sign-off's comparison with the RTL
-cannot pair a register that is stored inverted, so the release keeps the polarity of
-release 1.0. The pass stays in the flow, off, behind ``REGISTER_POLARITY``.
+synthesised netlist of each level before any layout. In the first trial the inverted
+flops kept their registers' names, and sign-off's comparison with the RTL paired them
+by name and refused them. Renamed, so that the comparison pairs them by function, they
+pass (section "Inverted registers under names of their own"), and the pass is on.
 
 How it works
 ------------
@@ -18,9 +19,9 @@ How it works
 ``flow/register_polarity.cc`` is a Yosys pass that runs before the flops are mapped. It
 chooses each register's polarity so as to leave the fewest inverters on QN, exactly over
 the links between flops, and leaves a register upright on a tie. A register stored
-inverted gets an inverter on each side, which the logic mapping then absorbs, and keeps
-its name. The pass writes ``inverted_registers.txt`` beside the netlist. These registers
-keep their polarity, since other files read them at the flop's output.
+inverted gets an inverter on each side, which the logic mapping then absorbs. The pass
+writes ``inverted_registers.txt`` beside the netlist. These registers keep their
+polarity, since other files read them at the flop's output.
 
 =========================================  ==================================================
 Registers kept upright                     Reason
@@ -90,21 +91,53 @@ The differing registers are the inverted ones (1,665 of 1,669 at the stage, 3,45
 3,463 at the top, the rest unpaired), and the upright registers whose D reads one of
 them. With release 1.0's polarity the lists of unproved points are empty.
 
-What this leaves
-----------------
+First trial
+-----------
 
-The check is right to refuse a register whose state differs from the RTL's, and the
-design is not changed to suit it. So the Q inverters stay, and the cell target of release
-1.1, which counted on them, rests on the other changes of the recovery (design
-specification, Area recovery).
+The check was right to refuse a flop that carries a register's name and holds its
+complement. As a check of the pass itself, not in place of sign-off, we simulated the
+stage's two netlists side by side with Icarus on the same random traffic, MBIST runs and
+resets. Over two seeds none of about 4.7 million compared output bits differed, and a
+netlist with one AND gate made an OR gave 990 differences.
 
-As a check of the pass itself, not in place of sign-off, we simulated the stage's two
-netlists side by side with Icarus on the same random traffic, MBIST runs and resets. Over
-two seeds none of about 4.7 million compared output bits differed, and a netlist with one
-AND gate made an OR gave 990 differences. The other files that read a register by its
-output (the chain map, the shift and whole-netlist simulations, the observation run) were
-not changed, since the polarity stays as it was.
+Inverted registers under names of their own
+-------------------------------------------
 
-To repeat the trial: ``make -f flow/flow.mk LEVEL=duckweed_stage REGISTER_POLARITY=1
-BUILD_ROOT=build/polarity floorplan`` (then ``LEVEL=duckweed``), and the sign-off run
-above with ``-D build=`` set to a folder holding the floorplan database as ``final.odb``.
+Sign-off pairs renamed, merged and cloned registers with the RTL by function, and only a
+flop with a register's own name is held to that register. So the pass now renames each
+flop that it stores inverted, with ``_inverted`` before the name's first ``$``
+(``copy[0]_inverted$_DFF_P_``), and writes the new names to ``inverted_registers.txt``.
+It also keeps upright the sources of the clock-domain crossings that the sign-off
+configuration names, since the crossing check finds them by name. Renaming the
+first trial's 1,669 inverted flops of the stage in a copy of its floorplan database
+made ``rtl`` pass, and so did the pass's own netlists:
+
+==============  =========================================  ======================  ======================
+Level           Database given as ``final.odb``            equiv                   rtl
+==============  =========================================  ======================  ======================
+duckweed_stage  First trial's floorplan, flops renamed     not run                 pass, 6 of 6, 32 s
+duckweed_stage  First trial after stitching, renamed       not run                 pass, 6 of 6, 33 s
+duckweed_stage  The same, SI pins of 2,000 pairs swapped   not run                 pass, 33 to 37 s
+                (two seeds)
+duckweed_stage  Renaming pass, floorplan                   pass, 6 of 6, 22 s      pass, 6 of 6, 33 s
+duckweed        Renaming pass, floorplan                   pass, 6 of 6, 24 s      pass, 6 of 6, 41 s
+==============  =========================================  ======================  ======================
+
+The runs with swapped scan inputs repeat, for the paired-by-function flops, the test that
+showed the delay line's pairing to follow the chain order (run record "Both levels: area
+and power recovery", section Comparison with the RTL at the top). The renaming pass
+stores as many registers inverted as the first trial did (1,669 at the stage and 3,463
+at the top), and synthesis gives 15,435 cells at the stage and 19,113 at the top, against
+18,467 and 23,682 with release 1.0's polarity. None of the crossing sources had been
+inverted before.
+
+Every other file that reads a register works on the netlist's own flops: the chain map,
+the shift, capture, RUNBIST and TAP simulations, the reset simulation and the
+observation run. The registers that they read at a flop's output by name (test_mode,
+mbist_enable, the TAP, the MBIST controller, the synchronisers) stay upright. The chain
+map notes that a flop named ``*_inverted$*`` holds its register's complement.
+
+To repeat the runs: ``make -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=build/polarity
+floorplan`` (then ``LEVEL=duckweed``), and the sign-off run above with ``-D build=`` set to
+a folder holding the floorplan database as ``final.odb``. ``REGISTER_POLARITY=0`` gives
+release 1.0's polarity.
