@@ -238,9 +238,14 @@ while {$remainder != 0} {
   incr remainder [expr {-$step}]
 }
 
-# Cells west to east, one clock after the other
-# Runs of this order are strips of the core that rise from the scan ports on the south
-# edge. A synchroniser pair moves as one unit.
+# Cells swept around the chain ends, one clock after the other
+# Every chain starts and ends near the centre of the chains' ends on the south edge, so
+# runs of this order are sectors of the core around that centre, swept from the west
+# through the north to the east. A synchroniser pair moves as one unit. A unit's fifth
+# element is its flop's clock net, its sixth the flop's angle from that centre.
+set end_points [lmap terminal [concat $sources $sinks] {center [$terminal getBBox]}]
+set hub_x [expr {double([tcl::mathop::+ {*}[lmap point $end_points {lindex $point 0}]]) / [llength $end_points]}]
+set hub_y [expr {double([tcl::mathop::+ {*}[lmap point $end_points {lindex $point 1}]]) / [llength $end_points]}]
 set units {}
 set paired [dict values $second_stage_of]
 foreach clock $clock_order {
@@ -254,9 +259,10 @@ foreach clock $clock_order {
       lappend members [dict get $second_stage_of $inst]
     }
     lassign [center [$inst getBBox]] x y
-    lappend clock_units [list $x $y $clock $members [[[$inst findITerm CLK] getNet] getName]]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    lappend clock_units [list $x $y $clock $members $clock_net [expr {atan2($x - $hub_x, $y - $hub_y)}]]
   }
-  lappend units {*}[lsort -integer -index 0 $clock_units]
+  lappend units {*}[lsort -real -index 5 $clock_units]
 }
 
 # Output region
@@ -327,14 +333,6 @@ proc cut_strips {units targets} {
 set pieces [cut_strips $ingress_units $ingress_targets]
 set output_pieces [cut_strips $output_units $output_targets]
 
-# Order within a strip
-# A snake north along its west half and south along its east half, then 2-opt and
-# single-cell moves with both ends held. A unit's fifth element is its flop's clock net,
-# which names its clock gate's branch before the tree is built.
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # Clock domains
 # A link between flops under different clock gates sees the skew between the gates'
 # branches, and at FF nearly every such link took hold cells (1,360 of the stage's 1,756
@@ -344,6 +342,10 @@ proc distance {a b} {
 # for 11% more stitching wire at placement; 6 um spared only 132 more for another 6%.
 set domain_penalty [expr {$::env(SCAN_DOMAIN_PENALTY) * [$block getDbUnitsPerMicron]}]
 
+# Order within a sector or strip
+# A snake north along its west half and south along its east half, then 2-opt and
+# single-cell moves with both ends held. A unit's clock net names its clock gate's branch
+# before the tree is built.
 proc order_units {units entry exit} {
   if {[llength $units] < 2} {
     return $units
@@ -425,6 +427,152 @@ proc order_units {units entry exit} {
     }
   }
   return [lmap k [lrange $route 1 end-1] {lindex $points $k}]
+}
+
+# Order by link
+# A flop's output net already runs to its loads, so a link adds the wire from the next
+# scan input to the nearest pin of that net, and a link between clock gates costs
+# SCAN_DOMAIN_PENALTY more. The same moves refine the order by that cost. A link costs
+# another amount each way, so 2-opt keeps the sums of the links in both directions along
+# the route.
+proc scan_input_point {inst} {
+  lassign [[$inst findITerm SI] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc nearest {points target} {
+  lassign $target x y
+  set best ""
+  foreach point $points {
+    set length [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+    }
+  }
+  return $best
+}
+
+proc output_points {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    lassign [$output getAvgXY] found x y
+    return [list [list $x $y]]
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [center [$bterm getBBox]]
+  }
+  return $points
+}
+
+proc clock_net_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc link_sums {route last cost_name forward_name backward_name} {
+  upvar $cost_name cost $forward_name forward $backward_name backward
+  set forward(1) 0
+  set backward(1) 0
+  for {set k 1} {$k < $last} {incr k} {
+    set a [lindex $route $k]
+    set b [lindex $route [expr {$k + 1}]]
+    set forward([expr {$k + 1}]) [expr {$forward($k) + $cost($a,$b)}]
+    set backward([expr {$k + 1}]) [expr {$backward($k) + $cost($b,$a)}]
+  }
+}
+
+proc order_links {units entry exit} {
+  set count [expr {[llength $units] + 2}]
+  if {$count < 4} {
+    return $units
+  }
+  set last [expr {$count - 2}]
+  set output(0) [list $entry]
+  set input([expr {$count - 1}]) $exit
+  set output_domain(0) ""
+  set input_domain([expr {$count - 1}]) ""
+  for {set k 1} {$k <= $last} {incr k} {
+    set members [lindex $units [expr {$k - 1}] 3]
+    set input($k) [scan_input_point [lindex $members 0]]
+    set output($k) [output_points [lindex $members end]]
+    set input_domain($k) [clock_net_of [lindex $members 0]]
+    set output_domain($k) [clock_net_of [lindex $members end]]
+  }
+
+  # Link costs
+  # The chain's ends belong to no clock gate.
+  for {set a 0} {$a <= $last} {incr a} {
+    for {set b 1} {$b < $count} {incr b} {
+      if {$a == $b} {
+        continue
+      }
+      set cost($a,$b) [nearest $output($a) $input($b)]
+      if {$output_domain($a) ne "" && $input_domain($b) ne "" && $output_domain($a) ne $input_domain($b)} {
+        set cost($a,$b) [expr {$cost($a,$b) + $::domain_penalty}]
+      }
+    }
+  }
+
+  set route {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend route $k
+  }
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      link_sums $route $last cost forward backward
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set a [lindex $route [expr {$i - 1}]]
+        set b [lindex $route $i]
+        set c [lindex $route $j]
+        set d [lindex $route [expr {$j + 1}]]
+        if {$cost($a,$c) + $backward($j) - $backward($i) + $cost($b,$d) <
+            $cost($a,$b) + $forward($j) - $forward($i) + $cost($c,$d)} {
+          set route [lreplace $route $i $j {*}[lreverse [lrange $route $i $j]]]
+          link_sums $route $last cost forward backward
+          set improved 1
+        }
+      }
+    }
+
+    # Single-cell moves
+    for {set i 1} {$i <= $last} {incr i} {
+      set p [lindex $route [expr {$i - 1}]]
+      set u [lindex $route $i]
+      set n [lindex $route [expr {$i + 1}]]
+      set best ""
+      set best_cost [expr {$cost($p,$u) + $cost($u,$n) - $cost($p,$n)}]
+      for {set j 0} {$j <= $last} {incr j} {
+        if {$j == $i - 1 || $j == $i} {
+          continue
+        }
+        set c [lindex $route $j]
+        set d [lindex $route [expr {$j + 1}]]
+        set move [expr {$cost($c,$u) + $cost($u,$d) - $cost($c,$d)}]
+        if {$move < $best_cost} {
+          set best $j
+          set best_cost $move
+        }
+      }
+      if {$best ne ""} {
+        set route [lreplace $route $i $i]
+        set route [linsert $route [expr {$best < $i ? $best + 1 : $best}] $u]
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap k [lrange $route 1 end-1] {lindex $units [expr {$k - 1}]}]
 }
 
 # Lockup latch site
@@ -540,19 +688,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set point $entry
+    set net_points [list $entry]
     foreach clock $piece_clocks {
       set clock_units [lsearch -all -inline -index 2 -exact $piece $clock]
-      foreach unit [order_units $clock_units $point $exit] {
+      foreach unit [order_links [order_units $clock_units $point $exit] $point $exit] {
         foreach inst [lindex $unit 3] {
           link $net [$inst findITerm SI]
-          set this [center [$inst getBBox]]
-          set scan_length [expr {$scan_length + [distance $point $this]}]
-          set point $this
+          set scan_length [expr {$scan_length + [nearest $net_points [scan_input_point $inst]]}]
+          set point [center [$inst getBBox]]
           set output [$inst findITerm QN]
           if {[$output getNet] eq "NULL"} {
             $output connect [new_net "[$inst getName]_scan"]
           }
           set net [$output getNet]
+          set net_points [output_points $inst]
           lappend cells $inst
         }
       }
@@ -563,8 +712,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set site [expr {$ends_segment ? $exit : $point}]
       lassign [add_latch scan_lockup_${chain}_$clock$suffix [dict get $clock_nets $clock] $site] latch output
       link $net [$latch findITerm D]
-      set scan_length [expr {$scan_length + [distance $point [center [$latch getBBox]]]}]
       set point [center [$latch getBBox]]
+      set scan_length [expr {$scan_length + [nearest $net_points $point]}]
+      set net_points [list $point]
       set net $output
       incr latches
     }
@@ -590,7 +740,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         odb::dbNet_destroy $net
       }
     }
-    set scan_length [expr {$scan_length + [distance $point $exit]}]
+    set scan_length [expr {$scan_length + [nearest $net_points $exit]}]
   }
   lappend summary [list $chain [llength $cells] $latches [expr {[llength $cells] % 2}] \
     [lindex $block_lengths $chain]]
@@ -667,7 +817,7 @@ set longest [tcl::mathfunc::max {*}$wholes]
 puts $channel [format "flops %d left_off %d" $flop_count [llength $left_off]]
 puts $channel [format "longest %d shortest %d mean %.2f above_mean %.2f%%" $longest \
   [tcl::mathfunc::min {*}$wholes] $mean [expr {100.0 * ($longest - $mean) / $mean}]]
-puts $channel [format "stitch_length_um %.1f (placement, Manhattan)" [microns $scan_length]]
+puts $channel [format "stitch_length_um %.1f (placement, each scan input to the nearest pin of its net)" [microns $scan_length]]
 puts $channel "buffers_removed $removed"
 close $channel
 puts [exec cat $report_dir/5_stitch.txt]
