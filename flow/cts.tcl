@@ -343,49 +343,6 @@ estimate_parasitics -placement
 # the timing view's clock tree paths, which do not hold it, and put the stages 40 to 66
 # ps late at SS. Each pin's copy buffer is therefore fed from the tree net, along its
 # path from the root, that brings the pin nearest its due time at both corners.
-proc block_latency {block corner slew} {
-  set channel [open [block_view $block .$corner.latency]]
-  set points {}
-  foreach line [split [string trim [read $channel]] \n] {
-    lassign $line clock point latency
-    if {$clock eq "clk_core"} {
-      lappend points $point $latency
-    }
-  }
-  close $channel
-  if {[llength $points] < 4} {
-    error "[block_view $block .$corner.latency] gives no clk_core latency at two slews"
-  }
-  foreach {low low_latency} [lrange $points 0 end-2] {high high_latency} [lrange $points 2 end] {
-    if {$slew <= $high || $high == [lindex $points end-1]} {
-      return [expr {$low_latency + ($slew - $low) * ($high_latency - $low_latency) / ($high - $low)}]
-    }
-  }
-}
-
-proc pin_slews {pin corners} {
-  set vertex [lindex [$pin vertices] 0]
-  set slews [dict create]
-  foreach corner $corners {
-    dict set slews $corner [$vertex slew_scenes_string rise [list $corner] max 0 4]
-  }
-  return $slews
-}
-
-proc partition_pin_errors {block pin corners} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk_core] name registers means
-  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_core]
-  set slews [pin_slews $pin $corners]
-  set errors {}
-  foreach corner $corners {
-    set arrival [expr {[dict get $arrivals $corner] * 1e12}]
-    set latency [block_latency $block $corner [dict get $slews $corner]]
-    lappend errors [expr {$arrival + $latency - [dict get $means $corner] * 1e12}]
-  }
-  return $errors
-}
-
 proc balance_partition_clock_pins {block} {
   set corners [string tolower $::env(CORNERS)]
   foreach inst [$block getInsts] {
@@ -426,6 +383,7 @@ proc balance_partition_clock_pins {block} {
       $input disconnect
       $input connect $feed
       $inst swapMaster $copy_master
+      estimate_parasitics -placement
       set errors [partition_pin_errors [[$partition getMaster] getName] $pin $corners]
       set score [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
       puts [format "%s on %s by %s: %s against the top's mean" [get_full_name $pin] [$feed getName] \

@@ -42,24 +42,69 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Partition clock pins on the routed parasitics
+# The tree step chooses each partition pin's feed and copy buffer on estimated wires, and
+# routing moved the stages' clocks by up to 11 ps from that choice (stage 2 came 16.4 ps
+# early at FF). The first round chooses the copy buffer's size again on the extracted
+# parasitics, keeping its feed.
+if {$round == 1 && [llength $::env(BLOCKS)]} {
+  set corners [string tolower $::env(CORNERS)]
+  set copy_masters {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_partition_\d+$} [$inst getName]]} {
+      continue
+    }
+    set sink ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sink $iterm
+      }
+    }
+    if {$sink eq ""} {
+      error "[$inst getName] drives no partition pin"
+    }
+    set partition [$sink getInst]
+    set pin [get_pins [$partition getName]/[[$sink getMTerm] getName]]
+    set best ""
+    foreach name $copy_masters {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set errors [partition_pin_errors [[$partition getMaster] getName] $pin $corners]
+      set score [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+      puts [format "%s by %s: %s against the top's mean" [get_full_name $pin] $name \
+        [join [lmap corner $corners error $errors {format "%s %+.1f ps" $corner $error}] ", "]]
+      if {$best eq "" || $score < $best_score} {
+        set best $name
+        set best_score $score
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "%s by %s, within %.1f ps" [get_full_name $pin] $best $best_score]
+  }
+}
+
 # Repair
 # After an ECO without a slew margin, sign-off read slew up to 20 ps higher than this
 # step, hence the margin. A hold margin of 12 ps took 2,155 hold cells at the top.
+# A route that stops on a pin without access lays every net again (route_changed_nets),
+# and at the stage that took a Q inverter's 44 um net from under 272 ps to 350 ps, so
+# the last round keeps a wider margin.
+set last_round [expr {$round == 2}]
+set slew_margin [expr {$last_round ? 25 : 15}]
 global_route -start_incremental
-repair_design_in_every_mode -slew_margin 15 -cap_margin 15
+repair_design_in_every_mode -slew_margin $slew_margin -cap_margin 15
 
 # Long nets by hand
 # On a routed database repair_design judges a buffer by a wire estimate that it does
 # not have (EST-0027), so a net that the router took round the crowded pin bands can
-# stay over the slew limit. In the second round, each load still within 15% of the
-# limit gets a buffer halfway between its driver and itself. The limit is lowered for
-# the search and then set back.
-if {$round == 2} {
+# stay over the slew limit. In the last round, each load still within the round's
+# margin of the limit gets a buffer halfway between its driver and itself. The limit is
+# lowered for the search and then set back.
+if {$last_round} {
   utl::redirectStringBegin
   report_check_types -max_slew
   set worst [utl::redirectStringEnd]
   if {[regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $worst -> slew_limit]} {
-    set_max_transition [expr {0.85 * $slew_limit}] [current_design]
+    set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_design]
     utl::redirectStringBegin
     report_check_types -max_slew -violators
     set violators [utl::redirectStringEnd]

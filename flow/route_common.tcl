@@ -34,6 +34,52 @@ proc read_constraints_after_tree {} {
   set_clock_wire_rc
 }
 
+# Partition clock pins
+# A partition's clock pin is due at the top's mean register arrival less the partition's
+# own latency, which its views give at each corner and pin slew. The error is the pin's
+# arrival plus that latency against the mean, at each corner, on the parasitics loaded.
+proc block_latency {block corner slew} {
+  set channel [open [block_view $block .$corner.latency]]
+  set points {}
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line clock point latency
+    if {$clock eq "clk_core"} {
+      lappend points $point $latency
+    }
+  }
+  close $channel
+  if {[llength $points] < 4} {
+    error "[block_view $block .$corner.latency] gives no clk_core latency at two slews"
+  }
+  foreach {low low_latency} [lrange $points 0 end-2] {high high_latency} [lrange $points 2 end] {
+    if {$slew <= $high || $high == [lindex $points end-1]} {
+      return [expr {$low_latency + ($slew - $low) * ($high_latency - $low_latency) / ($high - $low)}]
+    }
+  }
+}
+
+proc pin_slews {pin corners} {
+  set vertex [lindex [$pin vertices] 0]
+  set slews [dict create]
+  foreach corner $corners {
+    dict set slews $corner [$vertex slew_scenes_string rise [list $corner] max 0 4]
+  }
+  return $slews
+}
+
+proc partition_pin_errors {block pin corners} {
+  lassign [::clock_arrival::measure clk_core] name registers means
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_core]
+  set slews [pin_slews $pin $corners]
+  set errors {}
+  foreach corner $corners {
+    set arrival [expr {[dict get $arrivals $corner] * 1e12}]
+    set latency [block_latency $block $corner [dict get $slews $corner]]
+    lappend errors [expr {$arrival + $latency - [dict get $means $corner] * 1e12}]
+  }
+  return $errors
+}
+
 proc open_routed_checkpoint {name} {
   set ::clock_tree_built 1
   open_checkpoint $name
