@@ -8,7 +8,10 @@ open_routed_checkpoint 7_cts
 # The platform keeps a quarter of each layer's tracks back. With the tree and the hold
 # buffers the stage's edge bands overflowed by 2 on M4 after repair (GRT-0704 proposes
 # 20%), and each full reroute moved clock leaves in those bands by up to 60 ps, so the
-# stage routes with a fifth held back and repairs only once. The top holds back a
+# stage held back a fifth and repairs only once. Once registers were stored inverted the
+# stage's core, sized from its synthesis, came out 4% smaller, and its repair at a fifth
+# overflowed by 112 in the lanes' pipeline region, while at 15% it routed without
+# overflow, so the stage now holds back 15%. The top holds back a
 # tenth. That was set while its hold cells crowded the west pin strip (3,194 overflow
 # with a fifth held back, 2,377 with a tenth), before larger hold cells and delay-cell
 # port buffers cleared the strip; the top as it stands has not been routed with a fifth.

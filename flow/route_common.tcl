@@ -115,7 +115,9 @@ proc repair_hold_in_every_mode {margin} {
   # shift path across a skewed tree takes one delay cell, not four buffers. With only
   # HB1xp67 and HB2xp67, the top took 9,754 of them, which crowded the west pin strip
   # into 3,194 overflow on M6. All four give 7,370 and a clean global route, though
-  # HB4xp67 (126 ps at SS) cost some input paths their setup slack.
+  # HB4xp67 (126 ps at SS) cost some input paths their setup slack. On the stage's trial
+  # placement the tree step's repair put in 587 HB4xp67 where it had taken about 1,050
+  # BUFx2, 16 um2 less.
   foreach pattern $::env(HOLD_DELAY_CELLS) {
     unset_dont_use [get_lib_cells */$pattern]
   }
