@@ -66,8 +66,9 @@ set stage_height [microns [$stage_master getHeight]]
 set channel [expr {$site_width * round(6.0 / $site_width)}]
 set south_channel [expr {$row_height * round(15.0 / $row_height)}]
 # place_macro moves a block by up to a track pitch to put its pins on tracks, so the
-# core leaves a little room above the stages.
-set north_gap 1.08
+# core leaves a little room above the stages. The grid also joins VSS on M7 in that
+# strip: with 1.08 um above stages 103.41 um tall, pdngen left it unjoined (PDN-0179).
+set north_gap 2.16
 set core_height [expr {$south_channel + $stage_height + $north_gap}]
 
 # Cell area by region
