@@ -85,11 +85,12 @@ if {$round == 1 && [llength $::env(BLOCKS)]} {
 # Repair
 # After an ECO without a slew margin, sign-off read slew up to 20 ps higher than this
 # step, hence the margin. A hold margin of 12 ps took 2,155 hold cells at the top.
-# A route that stops on a pin without access lays every net again (route_changed_nets),
-# and at the stage that took a Q inverter's 44 um net from under 272 ps to 350 ps, so
-# the last round keeps a wider margin.
+# A wider margin in the last round does harm: at 25% the stage's second round buffered
+# 69 nets, whose new routes detoured through the crowded lanes (one net went from 14.9
+# to 24.5 fF), and it left eight slew misses and -54.6 ps of setup, where 15% took six
+# cells and left none.
 set last_round [expr {$round == 2}]
-set slew_margin [expr {$last_round ? 25 : 15}]
+set slew_margin 15
 global_route -start_incremental
 repair_design_in_every_mode -slew_margin $slew_margin -cap_margin 15
 

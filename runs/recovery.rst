@@ -275,6 +275,74 @@ a net that already runs to the flop's loads. Alone it routed the block at 4.76% 
 4.41%, top 5.79%), and it kept the hold cells of scan links as they were. The two orders
 have not yet been run together, and the aim of 4.5% is met by neither.
 
+Second round of changes
+-----------------------
+
+After the first trial we changed the flow again. Each change was judged at the step that
+makes it, and all of them together go into the release run.
+
+============================================  ==============================================
+Change                                        Commit and check at the step that makes it
+============================================  ==============================================
+Memories mapped to registers before           bb8d278, top ``rtl`` passes after stitching,
+synthesis                                     also with 2,000 swapped SI pins
+Registers stored inverted under names of      88b6486, ``rtl`` and ``equiv`` pass on both
+their own                                     floorplans (run record "Register polarity")
+Scan chains swept through sectors and         2f15cc9, block stitching share at placement
+ordered by the wire each link adds            5.77% to 5.38%, global-route estimate 4.35%
+                                              to 4.15%
+Partition copy buffers sized again on the     2dc4751, stage 2 from -12.5 to -7.9 ps at FF
+routed parasitics, wider slew margin in the   on the trial's routed top
+last ECO round
+HB delay cells for the stage's hold repair,   4e4640d, 587 HB4xp67 for about 1,050 BUFx2
+15% of the stage's tracks held back           at the tree step, no overflow at global route
+2.16 um above the stages at the top, bump     2fdbdeb, the top's grid builds
+sources written again
+============================================  ==============================================
+
+With registers stored inverted the synthesised stage is smaller, and its outline, 52% of
+the synthesised cell and memory area as the requirements ask, came out 68.904 by
+103.410 um instead of 70.308 by 105.570 um. That cost the stage some routing room, hence
+the 15% held back, and left the top's M7 strip above the stages too narrow for its grid.
+
+Clock gate branches, tried and not adopted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial left the stage's clock gates' branches up to 15 ps apart at SS, and we
+tried balancing them after the tree: a buffer ahead of each early gate, chosen with the
+gate's threshold flavour so as to bring the branch nearest the latest one. On the first
+trial's stage placement it did what it was meant to, and did not spare the hold cells:
+
+===================================  ==============  ==============
+Tree step, stage, trial placement    Without         With balancing
+===================================  ==============  ==============
+Branch spread of mean latency, SS    15.0 ps         5.0 ps
+Branch spread of mean latency, FF    10.7 ps         2.9 ps
+Hold buffers from the tree step      778             821
+Hold cells after global route        1,651           1,603
+Cell area after global route         3,437.5 um2     3,435.6 um2
+Scan links between gates with hold   371 (525        398 (549
+cells, after global route            cells)          cells)
+===================================  ==============  ==============
+
+The links between gates still failed hold with their mean skew near zero. A failing
+link's report shows why: its launch and capture clocks part at the clk_core port, one
+through the register tree and one through the gates' delay chain, so the reconvergence
+credit is 0 and the 5% derates act on some 170 ps of path that the two do not share::
+
+    0.0 198.3  clock reconvergence pessimism
+
+A trunk that the register tree and the gates' chain share would give that credit. We
+have not tried it, and the step stays out of the flow.
+
+Delay cells as the stage's input buffers, tried and not adopted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HB1xp67 is smaller than BUFx2, so we tried it as the stage's input port buffer. Repair at
+placement then found 23 slew violations on the high-fanout inputs, where it had found
+one, and buffered them with 459 cells where it had used 84, which left the stage 12 um2
+larger after repair. The input buffers stay BUFx2.
+
 What failed or went unchecked
 -----------------------------
 
