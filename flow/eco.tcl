@@ -141,9 +141,13 @@ if {$last_round} {
   }
 }
 
-repair_timing -setup -setup_margin 2
+# Setup margin
+# A level sets its own. At 2 ps the stage ended at +3.0 ps in sign-off, short of the
+# +5 ps that release 1.1 aims at, while at 7 ps its last round resized 13 cells and the
+# stage ended at +7.1 ps with the same cell area.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 if {$::env(TAP_MODE)} {
-  repair_setup_in_tap_mode 2
+  repair_setup_in_tap_mode $::env(ECO_SETUP_MARGIN)
 }
 repair_hold_in_every_mode 4
 
