@@ -18,15 +18,15 @@ duckweed,wire_length_um,382875
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17
-duckweed_stage,cell_area_um2,3510.72
-duckweed_stage,core_area_um2,7047.18
-duckweed_stage,die_area_um2,7422.42
+duckweed_stage,cell_area_um2,3372.86
+duckweed_stage,core_area_um2,6757.83
+duckweed_stage,die_area_um2,7125.36
 duckweed_stage,excepted_endpoints,0
 duckweed_stage,exceptions,10
-duckweed_stage,hold_slack_ns,0.004284
+duckweed_stage,hold_slack_ns,0.004913
 duckweed_stage,period_ns,0.941176
-duckweed_stage,power_mw,61.5397
-duckweed_stage,setup_slack_ns,0.009423
-duckweed_stage,synth_cells,18467
+duckweed_stage,power_mw,60.8783
+duckweed_stage,setup_slack_ns,0.007061
+duckweed_stage,synth_cells,15435
 duckweed_stage,timed_endpoints,47451
-duckweed_stage,wire_length_um,280021
+duckweed_stage,wire_length_um,270231
