@@ -34,6 +34,7 @@ HOLD_BUFFER_PERCENT := 50
 GLOBAL_ROUTE_ADJUSTMENT := 0.10
 GLOBAL_ROUTE_REPAIR := 0
 ECO_SETUP_MARGIN := 2
+REGISTER_POLARITY := 0
 CLOCK_GATE_CELL := ICGx4_ASAP7_75t_R
 TAP_MODE := 1
 SCAN_INPUT_HOLD := 1
@@ -49,6 +50,7 @@ HOLD_BUFFER_PERCENT := 20
 GLOBAL_ROUTE_ADJUSTMENT := 0.15
 GLOBAL_ROUTE_REPAIR := 1
 ECO_SETUP_MARGIN := 7
+REGISTER_POLARITY := 1
 CLOCK_GATE_CELL :=
 TAP_MODE := 0
 SCAN_INPUT_HOLD := 0
@@ -99,7 +101,10 @@ abstract: $(addprefix $(OUT)/$(LEVEL),$(VIEW_SUFFIXES))
 # Register polarity
 # REGISTER_POLARITY = 1 stores registers inverted where that spares a Q inverter, under
 # names of their own (flow/synth.tcl). The pass is built against the Yosys on the path.
-REGISTER_POLARITY ?= 1
+# Only the stage uses it (the level settings above). The top with its registers stored
+# inverted routed at -35.1 ps of setup before its ECO, on the bitmap check's flag paths,
+# and finished at -35.5 ps; with release 1.0's polarity the same flow routed it at
+# +9.0 ps.
 export REGISTER_POLARITY
 POLARITY_PASS := $(if $(filter 1,$(REGISTER_POLARITY)),$(OUT)/register_polarity.so)
 
