@@ -636,7 +636,8 @@ QN feeds the next register's D with no inverter between them. Synthesis chooses 
 register's polarity for the fewest inverters and names a flop so held with the suffix
 ``_inverted``, so that sign-off's comparison with the RTL pairs it by function (run
 record "Register polarity"). At synthesis this takes the stage from 18,467 cells to
-15,435 and the top from 23,682 to 19,113.
+15,435. The top keeps release 1.0's polarity: with its registers stored inverted it
+routed 35 ps short of setup on the bitmap check's flag paths.
 
 **Stage clock target.** Each stage's registers are to see clk_core within 15 ps of the
 top's mean register arrival at SS and FF. The stage's timing view does not give its

@@ -45,6 +45,10 @@ counted before detailed routing.
    "recovery trial", "top, sign-off", "+8.8", "0", "+3.7", "0", "0", "31,784", "5,482"
    "recovery trial, flat", "top with stages, flat", "-15.6", "-103.6", "-0.7", "n/a", "n/a", "129,000", "n/a"
    "recovery trial, stage ECO", "stage, sign-off", "+1.7", "0", "+2.5", "0", "0", "24,386", "3,445"
+   "recovery second trial, candidate stage", "stage, sign-off", "-54.6", "-54.6", "-3.2", "0", "0", "21,731", "3,382"
+   "recovery second trial, stage", "stage, sign-off", "+7.1", "0", "+4.9", "0", "0", "21,631", "3,373"
+   "recovery second trial, top inverted", "top, gr / final report", "-56.3 / -35.5", "-642.3", "+3.9", "0", "0", "29,060", "5,442"
+   "recovery second trial, top", "top, cts / routed", "+9.5 / +9.0", "0", "-5.5", "0", "not finished", "31,672", "5,477"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five

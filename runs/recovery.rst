@@ -343,8 +343,97 @@ placement then found 23 slew violations on the high-fanout inputs, where it had 
 one, and buffered them with 459 cells where it had used 84, which left the stage 12 um2
 larger after repair. The input buffers stay BUFx2.
 
+Second trial
+------------
+
+We ran ``make signoff THREADS=8`` on a clean clone of commit 2fdbdeb, with registers
+stored inverted at both levels. Two things kept it from being a release run. Its stage's
+last ECO round, then at a 25% slew margin, put in 106 buffers whose new routes detoured,
+and the stage's sign-off failed on setup (-54.6 ps at one output), hold (-3.2 ps on one
+scan link) and eight slew misses. Its top, built against that stage, finished at -35.5 ps
+of setup in the functional mode at SS (-642 ps in all), on paths from ``bitmap_write_data`` through
+the bitmap check's 30 levels of logic to its flags, whose launch clock came 74 ps after
+the capture clock::
+
+    497.8  497.8   clock network delay (propagated)
+    424.0 1365.2   clock network delay (propagated)
+    -35.5   slack (VIOLATED)
+
+We stopped the top's sign-off, since it read the broken stage, and repeated the stage's
+last ECO round from the run's database at 15% (commit fc54852) and then with a 7 ps setup
+margin (commit d96d44f), in four threads. The second of these is the trial's stage. Its
+sign-off passed every check, with ``--record``, which wrote the stage's rows of
+``runs/signoff.csv``:
+
+============================  =============  =============  ==============
+Stage                         Release 1.0    First trial    Second trial
+============================  =============  =============  ==============
+Cells                         25,285         24,304         21,631
+Q inverters, into flops and   1,965 and      not counted    0 and 1,801
+other                         2,090
+Hold cells                    2,584          1,651          1,894
+Cell area                     3,510.7 um2    3,444.5 um2    3,372.9 um2
+                                             (-1.9%)        (-3.9%)
+Power on the workload         61.54 mW       61.25 mW       60.88 mW
+Setup, worst mode, SS         +9.4 ps        +1.7 ps        +7.1 ps
+Hold, worst mode and corner   +4.3 ps        +2.5 ps        +4.9 ps
+Scan stitching, routed        4.51%          4.55%          4.75%
+Outline                       70.308 x       70.308 x       68.904 x
+                              105.570 um     105.570 um     103.410 um
+Sign-off                      PASS           2 checks fail  PASS (28)
+============================  =============  =============  ==============
+
+The first trial's stage column is its ECO run. The hold cells are now mostly HB4xp67,
+which hold repair chose, so their count rose where their area fell. With no inverter
+between pipeline registers, a link between two flops has only the flop's clock-to-output
+to cover its hold, and the tree step put in 1,252 hold cells against 587 without the
+register polarity. In the release candidate the stage's own sign-off passed ``rtl``,
+``equiv``, ``gatesim`` and the goals, and the top's, run with ``--only`` on its own
+database, passed ``rtl``, ``equiv`` and ``crossings`` with 3,463 registers stored
+inverted.
+
+.. image:: recovery_second_stage.png
+   :alt: Routed layout of the second trial's stage, M2 to M6, with the memory row along the south edge
+
+The release candidate's top, with its registers stored inverted, had 29,060 cells and
+5,442.1 um2 of cells in the finish step's summary, 5.8% below release 1.0. Its
+``make checks`` ran against the candidate's own stage (the one with the broken last
+round), so its flat timing failed on that stage's paths and on the top's setup. The rest
+is this:
+
+======================================  ==============================================
+Project check on the release candidate  Result
+======================================  ==============================================
+Reset simulations                       pass at both levels
+Cell count                              115,984 cells (stage 21,731, top 29,060),
+                                        SLVT 17.9%
+Scan chains, balance and shift          32 chains, +0.05% and +0.19%, every chain
+                                        shifts at both levels
+Whole-netlist scan, RUNBIST and TAP     pass
+Memory observation, backgrounds,        pass
+adder terms
+Floorplan rules                         hold at both levels
+Scan stitching, routed                  top 6.13%, stage 4.73%, block 5.09%: fail
+Stage clocks against the top's mean     SS -8.9 to +15.5 ps, FF -15.5 to +6.9 ps
+======================================  ==============================================
+
+The sector order did not bring the block's stitching under the limit. The stage's share
+rose, since its smaller core has 3% less wire while its chains kept their length, and
+the top's fell only from 6.33% to 6.13%. With the copy buffers chosen again in the first
+ECO round, stage 2 came 15.5 ps early at FF (16.4 ps in the first trial) and stage 1
+15.5 ps late at SS. The ECO reads the stages' clocks through their timing views, which
+put them a few picoseconds from what flat timing finds.
+
+With the top's polarity as in release 1.0 (commit 04e4f44), we laid the top out again
+against the trial's stage, in six threads. It routed at +9.0 ps of setup and -5.5 ps of
+hold before its ECO. Its first ECO round stopped on a pin without access point
+(DRT-1231) and routed every net again, and the run had not finished when this record
+was written, so that top has no sign-off.
+
 What failed or went unchecked
 -----------------------------
+
+The first trial left these:
 
 - The trial's top fails ``rtl`` (section above). The synthesis change that cures it has not yet
   been laid out beyond stitching.
@@ -366,3 +455,25 @@ What failed or went unchecked
   inside sign-off (its gatesim check) and not as the project's scripts.
 - The top was built against the stage's views before its ECO, and its sign-off read those
   views.
+
+The second trial leaves these:
+
+- No release run. The release candidate's stage failed sign-off on the last ECO round's
+  slew margin, since set back, and its top on setup with registers stored inverted,
+  since left as in release 1.0. The top with release 1.0's polarity was not finished or
+  signed off, so its row of ``runs/signoff.csv`` still holds release 1.0's figures.
+- Scan stitching takes 5.09% of the block's routed wire, over the 5% limit, so
+  ``make checks`` fails. The stage's chains are as long as before in a smaller core, and
+  the top's links between stages run from scan outputs in the east half of each stage to
+  scan inputs in the west half of the next.
+- Stage 1's clock comes 15.5 ps after the top's mean at SS and stage 2's 15.5 ps before
+  it at FF, each 0.5 ps outside the plan.
+- The block's cells (115,984 in the candidate) meet the target of 122,300, but with the
+  top's polarity as in release 1.0 the top had 3,040 more after the tree step (31,672). The plan's numbers in
+  ``scripts/count_cells.tcl`` and the planned size in the design specification wait for
+  the release run's breakdown.
+- The stage's hold cells rose from 1,651 to 1,894 with the register polarity: 1,393
+  serve data pins, where a flop now feeds the next flop directly, and 406 scan inputs
+  (``scripts/hold_cells.tcl``).
+- The candidate's top sign-off was stopped, since it read the broken stage. Only
+  ``rtl``, ``equiv`` and ``crossings`` ran on that top, with ``--only``, and passed.

@@ -11,7 +11,8 @@ We tried this in synthesis, with the layout flow unchanged, and judged it on the
 synthesised netlist of each level before any layout. In the first trial the inverted
 flops kept their registers' names, and sign-off's comparison with the RTL paired them
 by name and refused them. Renamed, so that the comparison pairs them by function, they
-pass (section "Inverted registers under names of their own"), and the pass is on.
+pass (section "Inverted registers under names of their own"), and the pass is on at
+the stage. The top keeps release 1.0's polarity for its timing (section "Layout").
 
 How it works
 ------------
@@ -137,7 +138,19 @@ observation run. The registers that they read at a flop's output by name (test_m
 mbist_enable, the TAP, the MBIST controller, the synchronisers) stay upright. The chain
 map notes that a flop named ``*_inverted$*`` holds its register's complement.
 
+Layout
+------
+
+Both levels were laid out with the pass on, in a clean ``make signoff`` of commit
+2fdbdeb (run record "Both levels: area and power recovery", section Second trial). The
+stage closed, and its sign-off passed every check with 3,372.9 um2 of cells, 3.9% below
+release 1.0. The top routed at -35.1 ps of setup before its ECO and finished at
+-35.5 ps, on paths from ``bitmap_write_data`` through the bitmap check's 30 levels of
+logic to its flags. The same flow with the top's polarity left as in release 1.0, against
+the same stage, routed the top at +9.0 ps. So ``REGISTER_POLARITY`` is 1 at the stage and
+0 at the top (``flow/flow.mk``).
+
 To repeat the runs: ``make -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=build/polarity
 floorplan`` (then ``LEVEL=duckweed``), and the sign-off run above with ``-D build=`` set to
-a folder holding the floorplan database as ``final.odb``. ``REGISTER_POLARITY=0`` gives
-release 1.0's polarity.
+a folder holding the floorplan database as ``final.odb``. Each level sets ``REGISTER_POLARITY`` in ``flow/flow.mk``, and
+``REGISTER_POLARITY=0`` on the command line gives release 1.0's polarity at both.

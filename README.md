@@ -107,23 +107,25 @@ No row stands open at either level, so `signoff/pending` is gone. What the check
 bind, and what we know to be unfinished, is this:
 
 - Release 1.1, an area and power recovery, is under way (design specification, Area
-  recovery). Its first trial layout (runs/recovery.rst) took the block from 135,941 to
-  129,000 cells and its hold cells from 14,464 to 7,884, and brought the stages' clocks
-  within 16.4 ps of the top's registers, against 24 to 66 ps in release 1.0. Three
-  things stand between it and a release. Sign-off's comparison with the RTL fails at
-  the top once the TAP's flops are plain flops, for a cause not yet found. The scan
-  stitching took 5.00% of the routed wire, at the check's limit. The stage's area fell
-  2.1% where 3% is the goal. The cell target of 122,300 is out of reach without the
-  register polarity, which the same comparison refuses (runs/register_polarity.rst).
-  The sign-off configurations now carry release 1.1's area and power goals, so a full
-  sign-off of release 1.0's build fails those goals.
-
-- The stages' registers still see clk_core after the top's own, by 24 to 35 ps at FF
-  and 41 to 66 ps at SS in flat timing, where the plan allows 15 ps. Flat timing passes
-  in every mode. Two attempts have moved the stage clock pins; a third would set the
-  tree's target at each pin (runs/release.rst).
-- Scan stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5%
-  that we aimed at.
+  recovery, and runs/recovery.rst). The stage now stores registers inverted where that
+  spares an inverter, under names of their own so that sign-off pairs them with the RTL,
+  and its second trial passed sign-off at every check: 21,631 cells against 25,285,
+  3,372.9 um2 of cells (3.9% below release 1.0), 60.88 mW, setup +7.1 ps and hold
+  +4.9 ps. Synthesis now maps memories to registers, so that the event counters' delay
+  line keeps the RTL's names; sign-off's comparison with the RTL had failed at the top
+  because its pairing of those flops followed the scan chain order. Three things stand
+  between the flow and a release run. The top keeps release 1.0's polarity, since with
+  its registers inverted it missed setup by 35.5 ps, and the top so built has routed
+  (+9.0 ps before its ECO) but has not been finished or signed off. Scan stitching takes
+  5.09% of the routed wire, over the 5% limit. Stage 1's clock comes 15.5 ps after the
+  top's registers at SS and stage 2's 15.5 ps before them at FF, 0.5 ps outside the
+  plan's 15 ps. The sign-off configurations carry release 1.1's area and power goals, so
+  a full sign-off of release 1.0's build fails those goals, and the stage's row of
+  runs/signoff.csv now holds the second trial's figures.
+- In release 1.0 the stages' registers see clk_core after the top's own, by 24 to 35 ps
+  at FF and 41 to 66 ps at SS in flat timing, where the plan allows 15 ps, and scan
+  stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5% that we
+  aimed at. Flat timing passes in every mode.
 - The memories have typical timing views only and no characterised power, so the timing
   of paths through them, power and IR drop are estimates.
 
