@@ -536,37 +536,40 @@ Cell budget
 -----------
 
 We count the routed cells of each level by kind with ``scripts/count_cells.tcl``. The
-table gives the counts of the fourth full pass (runs/fourth_pass.rst), and the block
-column counts four stages and the top's own cells. Taps and fill are physical cells
-only, and we list them apart. Neither level holds decap cells.
+table gives the counts of release 1.0 (its release run) and of the area recovery's second
+trial, the stage that signed off with the top laid out against it (run record "Both
+levels: area and power recovery", section Second trial). The block columns count four
+stages and the top's own cells, and the planned column is release 1.1's plan. Taps and
+fill are physical cells only, and we list them apart. Neither level holds decap cells.
 
-==========================  ========  ========  ========  ========
-Kind                        Stage     Top       Block     Planned
-==========================  ========  ========  ========  ========
-Scan flops                  4,791     9,329     28,493    28,493
-Other flops                 0         23        23        23
-Q inverters into flops      1,965     3,228     11,088    11,088
-Other Q inverters           2,090     3,485     11,845    11,845
-Input port buffers          1,685     2,832     9,572     9,572
-Output port buffers         1,670     1,703     8,383     8,383
-Hold cells                  2,584     4,112     14,448    14,448
-Hand hold cells             0         132       132       132
-Clock tree cells            562       1,002     3,250     3,250
-Clock gates                 7         7         35        35
-Lockup latches              32        33        161       161
-Tie cells                   0         153       153       88
-Repair buffers              574       1,937     4,233     4,233
-Other logic                 9,325     6,981     44,281    44,281
-Cells                       25,285    34,957    136,097   136,032
-Taps (physical)             1,301     2,508     7,712
-Fill (physical)             54,076    293,718   510,022
-==========================  ========  ========  ========  ========
+==========================  ========  ========  ========  ========  ========  ========
+Kind                        Stage     Top       Block     Stage     Top       Block
+                            1.0       1.0       1.0       1.1       1.1       planned
+==========================  ========  ========  ========  ========  ========  ========
+Scan flops                  4,791     9,329     28,493    4,791     9,271     28,435
+Other flops                 0         23        23        0         81        81
+Q inverters into flops      1,965     3,228     11,088    0         3,257     3,257
+Other Q inverters           2,090     3,485     11,845    1,801     3,442     10,646
+Input port buffers          1,685     2,832     9,572     1,686     2,832     9,576
+Output port buffers         1,670     1,703     8,383     1,670     1,703     8,383
+Hold cells                  2,584     3,943     14,279    1,894     1,778     9,354
+Hand hold cells             0         185       185       0         3         3
+Clock tree cells            562       1,001     3,249     583       1,017     3,349
+Clock gates                 7         7         35        7         7         35
+Lockup latches              32        34        162       32        34        162
+Tie cells                   0         153       153       0         30        30
+Repair buffers              574       1,896     4,192     630       1,739     4,259
+Other logic                 9,325     6,982     44,282    8,537     6,994     41,142
+Cells                       25,285    34,801    135,941   21,631    32,188    118,712
+Taps (physical)             1,301     2,508     7,712     1,277     2,496     7,604
+==========================  ========  ========  ========  ========  ========  ========
 
-Every flop of clk_core and clk_fabric is a scan flop. The scan flops include 58 of the
-TAP's tck flops, which stand off the chains with SE and SI tied low, and the other flops
-are the TAP's registers with an asynchronous set or reset. ASAP7's flops have only an
-inverted output, QN, so synthesis puts an inverter after a flop wherever the logic
-cannot take QN. We count an inverter as a Q inverter when a flop's QN drives it,
+Every flop of clk_core and clk_fabric is a scan flop. In release 1.0 the scan flops
+include 58 of the TAP's tck flops, which stand off the chains with SE and SI tied low;
+in release 1.1 those are plain flops and count among the other flops, with the TAP's
+registers that have an asynchronous set or reset. ASAP7's flops have only an inverted
+output, QN, so synthesis puts an inverter after a flop wherever the logic cannot take
+QN, and in release 1.1 the stage stores registers inverted where that spares one. We count an inverter as a Q inverter when a flop's QN drives it,
 directly or through buffers, and as one into flops when it drives nothing but flops' D
 pins. Each switching port has a buffer of its own, which sign-off's electrical check
 requires, and at the top nearly all input ones are HB4xp67 delay cells, each of which
@@ -591,18 +594,18 @@ held registers and logic alone, and those come to 72,797 routed cells. The estim
 carried none of the 22,933 Q inverters, the 17,955 port buffers, the 14,580 hold cells
 and the 3,250 clock tree cells.
 
-The planned size now follows from the table. Each kind is planned at its count in the
-fourth pass, except for the 65 tie cells that duplicate another tie on the same
-instance's pins, which are to be removed. That gives 136,032 cells.
-``scripts/count_cells.tcl`` fails when the routed count of four stages and the top
-exceeds it by more than 3%, about three times the change from the third pass (137,344
-cells) to the fourth.
+The planned size of release 1.0 followed from its fourth pass, 136,032 cells. Release
+1.1 plans each kind at its count in the second trial of the area recovery, 118,712 cells,
+and ``scripts/count_cells.tcl`` fails when the routed count of four stages and the top
+exceeds that by more than 3%. The tolerance thus keeps the block within release 1.1's
+target of 122,300 cells.
 
 The sign-off limits keep their ceilings of 40,000 cells a stage and 30,000 of the top's
-own, twice the first estimates. The stage's 25,285 routed cells are within its ceiling.
-The top's own 34,957 are above it, as ``scripts/count_cells.tcl`` counts them. The top's
-placed database of the same pass held 29,223, and the 4,112 hold cells and 1,002 clock
-tree cells came after placement.
+own, twice the first estimates. The stage's 21,631 routed cells of the second trial are
+within its ceiling. The top's own 32,188 are above it, as ``scripts/count_cells.tcl``
+counts them, while sign-off's size check judges the synthesised netlist. The top's
+placed database of that trial held 29,003 cells, and the hold cells and clock tree came
+after placement.
 
 Area recovery
 ~~~~~~~~~~~~~

@@ -427,8 +427,36 @@ put them a few picoseconds from what flat timing finds.
 With the top's polarity as in release 1.0 (commit 04e4f44), we laid the top out again
 against the trial's stage, in six threads. It routed at +9.0 ps of setup and -5.5 ps of
 hold before its ECO. Its first ECO round stopped on a pin without access point
-(DRT-1231) and routed every net again, and the run had not finished when this record
-was written, so that top has no sign-off.
+(DRT-1231), routed every net again and stuck at 255 markers, which the second session
+cleared. That top is the trial's top. It has not been signed off, and its figures come
+from the flow's finish and timing steps, whose slack matched sign-off's to 0.01 ps on
+release 1.0's databases (section Flow timing against sign-off), and from the project's
+scripts:
+
+================================  =============  ==============  ==============
+Top and block                     Release 1.0    First trial     Second trial
+================================  =============  ==============  ==============
+Top cells                         34,801         31,784          32,188
+Top cell area                     5,776.4 um2    5,481.9 um2     5,526.5 um2
+                                                 (-5.1%)         (-4.3%)
+Top setup, SS, and hold, FF       +10.1, +4.0    +8.8, +3.7 ps   +9.7, +4.1 ps
+                                  ps
+Flat setup, SS, and hold, FF      +9.3, +4.0 ps  -15.6, -0.7 ps  +9.7, +3.8 ps
+Block cells                       135,941        129,000         118,712
+Hold cells, block                 14,464         7,884           9,354
+Stage clocks against the top's    +40.8 to       -9.5 to +2.7    -3.2 to +13.4
+mean, SS                          +65.6 ps       ps              ps
+Stage clocks against the top's    +23.6 to       -16.4 to +1.3   -16.9 to +4.3
+mean, FF                          +35.0 ps       ps              ps
+Scan stitching, top / block       6.07 / 4.91%   6.33 / 5.00%    5.88 / 5.04%
+================================  =============  ==============  ==============
+
+The first trial's top was signed off against a stage without its ECO, and its flat
+figures include that stage's misses. The second trial's flat timing ran in the
+functional mode at SS and FF only.
+
+.. image:: recovery_second_top.png
+   :alt: Routed layout of the second trial's top, M2 to M7, with the four stages in a row
 
 What failed or went unchecked
 -----------------------------
@@ -460,20 +488,22 @@ The second trial leaves these:
 
 - No release run. The release candidate's stage failed sign-off on the last ECO round's
   slew margin, since set back, and its top on setup with registers stored inverted,
-  since left as in release 1.0. The top with release 1.0's polarity was not finished or
+  since left as in release 1.0. The trial's top with release 1.0's polarity was not
   signed off, so its row of ``runs/signoff.csv`` still holds release 1.0's figures.
-- Scan stitching takes 5.09% of the block's routed wire, over the 5% limit, so
-  ``make checks`` fails. The stage's chains are as long as before in a smaller core, and
-  the top's links between stages run from scan outputs in the east half of each stage to
-  scan inputs in the west half of the next.
-- Stage 1's clock comes 15.5 ps after the top's mean at SS and stage 2's 15.5 ps before
-  it at FF, each 0.5 ps outside the plan.
-- The block's cells (115,984 in the candidate) meet the target of 122,300, but with the
-  top's polarity as in release 1.0 the top had 3,040 more after the tree step (31,672). The plan's numbers in
-  ``scripts/count_cells.tcl`` and the planned size in the design specification wait for
-  the release run's breakdown.
+- Scan stitching takes 5.04% of the block's routed wire in the second trial (5.09% in
+  the candidate), over the 5% limit, so ``make checks`` fails. The stage's chains are as
+  long as before in a smaller core, and the top's 96 links between stages add 3,435 um,
+  36 um each, from scan outputs in the east half of each stage to scan inputs in the
+  west half of the next, where the memory row's gaps leave room for the pins.
+- Stage 2's clock comes 16.9 ps before the top's mean at FF, 1.9 ps outside the plan.
+- The plan's numbers in ``scripts/count_cells.tcl`` and the planned size in the design
+  specification now come from the second trial, 118,712 cells, so the check's 3%
+  tolerance stays within the target of 122,300. On release 1.0's build the check now
+  fails (135,941 cells, +14.5%).
 - The stage's hold cells rose from 1,651 to 1,894 with the register polarity: 1,393
   serve data pins, where a flop now feeds the next flop directly, and 406 scan inputs
   (``scripts/hold_cells.tcl``).
 - The candidate's top sign-off was stopped, since it read the broken stage. Only
-  ``rtl``, ``equiv`` and ``crossings`` ran on that top, with ``--only``, and passed.
+  ``rtl``, ``equiv`` and ``crossings`` ran on that top, with ``--only``, and passed. The
+  second trial's top ran no sign-off check and no ``make checks``, only the cell count,
+  flat timing in the functional mode and the scan share.

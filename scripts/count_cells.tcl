@@ -30,12 +30,12 @@ set kinds {
   other_logic         "other logic"
 }
 set plan [dict create \
-  duckweed_stage [dict create scan_flops 4791 other_flops 0 register_inverters 1965 q_inverters 2090 \
-    input_buffers 1685 output_buffers 1670 hold_cells 2584 hand_hold_cells 0 clock_tree 562 \
-    clock_gates 7 lockup_latches 32 ties 0 repair_buffers 574 other_logic 9325] \
-  duckweed [dict create scan_flops 9329 other_flops 23 register_inverters 3228 q_inverters 3485 \
-    input_buffers 2832 output_buffers 1703 hold_cells 4112 hand_hold_cells 132 clock_tree 1002 \
-    clock_gates 7 lockup_latches 33 ties 88 repair_buffers 1937 other_logic 6981]]
+  duckweed_stage [dict create scan_flops 4791 other_flops 0 register_inverters 0 q_inverters 1801 \
+    input_buffers 1686 output_buffers 1670 hold_cells 1894 hand_hold_cells 0 clock_tree 583 \
+    clock_gates 7 lockup_latches 32 ties 0 repair_buffers 630 other_logic 8537] \
+  duckweed [dict create scan_flops 9271 other_flops 81 register_inverters 3257 q_inverters 3442 \
+    input_buffers 2832 output_buffers 1703 hold_cells 1778 hand_hold_cells 3 clock_tree 1017 \
+    clock_gates 7 lockup_latches 34 ties 30 repair_buffers 1739 other_logic 6994]]
 set tolerance_percent 3.0
 set slvt_limit 35.0
 

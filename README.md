@@ -113,15 +113,19 @@ bind, and what we know to be unfinished, is this:
   3,372.9 um2 of cells (3.9% below release 1.0), 60.88 mW, setup +7.1 ps and hold
   +4.9 ps. Synthesis now maps memories to registers, so that the event counters' delay
   line keeps the RTL's names; sign-off's comparison with the RTL had failed at the top
-  because its pairing of those flops followed the scan chain order. Three things stand
-  between the flow and a release run. The top keeps release 1.0's polarity, since with
-  its registers inverted it missed setup by 35.5 ps, and the top so built has routed
-  (+9.0 ps before its ECO) but has not been finished or signed off. Scan stitching takes
-  5.09% of the routed wire, over the 5% limit. Stage 1's clock comes 15.5 ps after the
-  top's registers at SS and stage 2's 15.5 ps before them at FF, 0.5 ps outside the
-  plan's 15 ps. The sign-off configurations carry release 1.1's area and power goals, so
-  a full sign-off of release 1.0's build fails those goals, and the stage's row of
-  runs/signoff.csv now holds the second trial's figures.
+  because its pairing of those flops followed the scan chain order. The top keeps
+  release 1.0's polarity, since with its registers inverted it missed setup by 35.5 ps.
+  Laid out against the signed-off stage, that top reached setup +9.7 ps and hold
+  +4.1 ps in the flow's reports (which matched sign-off to 0.01 ps on release 1.0's
+  databases), 5,526.5 um2 of cells (4.3%
+  below release 1.0) and, flat with the stages, +9.7 and +3.8 ps, with 118,712 cells in
+  the block against the target of 122,300. It has not been signed off. Two things stand
+  between the flow and a release run. Scan stitching takes 5.04% of the routed wire,
+  over the 5% limit. Stage 2's clock comes 16.9 ps before the top's registers at FF,
+  1.9 ps outside the plan's 15 ps; every other stage clock is within it. The sign-off
+  configurations carry release 1.1's area and power goals, runs/signoff.csv holds the
+  trial stage's figures and `scripts/count_cells.tcl` release 1.1's plan, so a full
+  sign-off or `make checks` of release 1.0's build now fails those.
 - In release 1.0 the stages' registers see clk_core after the top's own, by 24 to 35 ps
   at FF and 41 to 66 ps at SS in flat timing, where the plan allows 15 ps, and scan
   stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5% that we
