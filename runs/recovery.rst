@@ -488,8 +488,11 @@ The second trial leaves these:
 
 - No release run. The release candidate's stage failed sign-off on the last ECO round's
   slew margin, since set back, and its top on setup with registers stored inverted,
-  since left as in release 1.0. The trial's top with release 1.0's polarity was not
-  signed off, so its row of ``runs/signoff.csv`` still holds release 1.0's figures.
+  since left as in release 1.0. The trial's top with release 1.0's polarity ran sign-off
+  only with ``--only bench,size,placement,routing,power,ir,slack,constrained,exceptions,goals``
+  and ``--record``: all ten passed, with 286.39 mW on the workload and both goals met,
+  and that run wrote the top's rows of ``runs/signoff.csv``. The other checks (among
+  them rtl, equiv, gatesim, drc, lvs, clocks and electrical) have not run on it.
 - Scan stitching takes 5.04% of the block's routed wire in the second trial (5.09% in
   the candidate), over the 5% limit, so ``make checks`` fails. The stage's chains are as
   long as before in a smaller core, and the top's 96 links between stages add 3,435 um,

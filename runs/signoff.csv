@@ -2,19 +2,19 @@ name,figure,value
 duckweed,bench_bus_latency_cycles,5
 duckweed,bench_elements_per_kcycle,32000
 duckweed,bench_latency_cycles,17
-duckweed,cell_area_um2,5776.36
-duckweed,core_area_um2,47811
-duckweed,die_area_um2,48926.8
+duckweed,cell_area_um2,5526.55
+duckweed,core_area_um2,46852.6
+duckweed,die_area_um2,47956.5
 duckweed,excepted_endpoints,3394
 duckweed,exceptions,31
-duckweed,hold_slack_ns,0.004003
+duckweed,hold_slack_ns,0.004072
 duckweed,max_delays_ns,10.941
 duckweed,period_ns,0.941176
-duckweed,power_mw,289.408
-duckweed,setup_slack_ns,0.010072
-duckweed,synth_cells,23687
+duckweed,power_mw,286.389
+duckweed,setup_slack_ns,0.009714
+duckweed,synth_cells,23682
 duckweed,timed_endpoints,136081
-duckweed,wire_length_um,382875
+duckweed,wire_length_um,382499
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17
