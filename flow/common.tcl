@@ -320,7 +320,7 @@ proc strap_bands {strap low high} {
   return $bands
 }
 
-proc pin_slots {count layers low high bands} {
+proc free_slots {layers low high bands} {
   set candidates {}
   foreach {layer step} $layers {
     set spacing [expr {$step * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
@@ -339,7 +339,11 @@ proc pin_slots {count layers low high bands} {
       }
     }
   }
-  set candidates [lsort -real -index 1 $candidates]
+  return [lsort -real -index 1 $candidates]
+}
+
+proc pin_slots {count layers low high bands} {
+  set candidates [free_slots $layers $low $high $bands]
   if {[llength $candidates] < $count} {
     error "room for [llength $candidates] of $count pins between $low and $high um"
   }

@@ -314,8 +314,8 @@ foreach name $north_order slot $slots {
 
 # South pins
 # On M5, clear of the top's M5 straps. AHB, TAP, fabric clock and reset, scan enable
-# and scan inputs under the ingress region; the core clock and reset at the middle;
-# scan outputs under the last stage and the output region.
+# and scan inputs under the ingress region, the core clock and reset at the middle, and
+# each scan output under the last stage's pin of its chain.
 set south_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $faced} {
@@ -334,20 +334,46 @@ foreach name [lsort -dictionary $south_pins] {
 lappend west_group scan_en {*}$scan_inputs
 
 set m5_bands [dict create M5 [strap_bands $strap_m5 $margin [expr {$margin + $core_width}]]]
+set m5_width [microns [[$tech findLayer M5] getWidth]]
 set middle [expr {$die_width / 2}]
-set last_x [microns [[$last getBBox] xMin]]
 foreach {names low high} [list \
     $west_group [expr {$margin + 1.0}] [expr {$margin + $ingress_width - 1.0}] \
-    $core_pins [expr {$middle - 1.0}] [expr {$middle + 1.0}] \
-    $scan_outputs $last_x [expr {$die_width - $margin - 1.0}]] {
+    $core_pins [expr {$middle - 1.0}] [expr {$middle + 1.0}]] {
   if {![llength $names]} {
     continue
   }
   foreach name $names slot [pin_slots [llength $names] {M5 2} $low $high $m5_bands] {
     lassign $slot layer x
-    set width [microns [[$tech findLayer $layer] getWidth]]
-    place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list $width $pin_length] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list $m5_width $pin_length] -force_to_die_boundary
   }
+}
+
+# Scan outputs
+# Spread under the last stage and the output region, the outputs ran 35 um on average
+# from the last stage's scan pins (983 um in all, 4% of the top's stitching). Each now
+# takes the free slot nearest below its chain's pin, in the pins' order.
+set last_x [microns [[$last getBBox] xMin]]
+set east_x [expr {$die_width - $margin - 1.0}]
+set slots [free_slots {M5 2} $last_x $east_x $m5_bands]
+set targets {}
+foreach name $scan_outputs {
+  set box [[$last findITerm $name] getBBox]
+  lappend targets [list $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+}
+set next 0
+foreach target [lsort -real -index 1 $targets] {
+  lassign $target name x
+  if {$next >= [llength $slots]} {
+    error "no slot left for $name"
+  }
+  set best $next
+  for {set k $next} {$k < [llength $slots]} {incr k} {
+    if {abs([lindex $slots $k 1] - $x) < abs([lindex $slots $best 1] - $x)} {
+      set best $k
+    }
+  }
+  place_pin -pin_name $name -layer M5 -location [list [lindex $slots $best 1] 0] -pin_size [list $m5_width $pin_length] -force_to_die_boundary
+  set next [expr {$best + 1}]
 }
 
 report_step 2_floorplan
