@@ -58,12 +58,13 @@ else
 $(error LEVEL must be duckweed_stage or duckweed)
 endif
 
+# Scan links between clock gates' branches are charged this many um when chains are
+# ordered (flow/scan_stitch.tcl, Clock domains)
+SCAN_DOMAIN_PENALTY ?= 2
+
 # A block's abstract and its timing views at SS, FF and TT (the last for sign-off only)
 VIEW_SUFFIXES := .lef .ss.lib .ff.lib .tt.lib
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(addprefix $(BUILD_ROOT)/$(block)/$(block),$(VIEW_SUFFIXES)))
-
-# Scan links between clock gates' branches are charged this many um when chains are ordered
-SCAN_DOMAIN_PENALTY ?= 3
 
 export LEVEL THREADS RTL_FILES PACKAGE_FILE SDC_FILE CLOCK_PERIOD_PS ABC_SCRIPT BLOCKS TOP_ROUTING_LAYER PLACE_DENSITY MAX_WIRE_LENGTH HOLD_DELAY_CELLS \
   HOLD_BUFFER_PERCENT SCAN_DOMAIN_PENALTY GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_REPAIR ECO_SETUP_MARGIN PORT_INPUT_BUFFER CLOCK_GATE_CELL TAP_MODE \

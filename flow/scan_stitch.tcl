@@ -340,6 +340,8 @@ set output_pieces [cut_strips $output_units $output_targets]
 # therefore charged SCAN_DOMAIN_PENALTY um on top of its length. At 3 um the stage's
 # links between gates fell to 476 and its hold buffers after the tree from 1,689 to 778,
 # for 11% more stitching wire at placement; 6 um spared only 132 more for another 6%.
+# At 2 um the stage's placed stitching is 3.5% shorter than at 3 and the top's 2.8%,
+# for 184 and 221 more links between gates.
 set domain_penalty [expr {$::env(SCAN_DOMAIN_PENALTY) * [$block getDbUnitsPerMicron]}]
 
 # Order within a sector or strip
