@@ -432,7 +432,6 @@ proc balance_partition_clock_pins {block} {
   }
 }
 
-set partition_copy_masters {BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 if {[llength $blocks]} {
   balance_partition_clock_pins $block
   estimate_parasitics -placement

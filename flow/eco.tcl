@@ -47,9 +47,29 @@ foreach inst [$block getInsts] {
 # routing moved the stages' clocks by up to 11 ps from that choice (stage 2 came 16.4 ps
 # early at FF). The first round chooses the copy buffer's size again on the extracted
 # parasitics, keeping its feed.
+#
+# Read through the stage's timing view, the pins came 2 to 8 ps later than flat timing
+# found them on the second trial (stage 2 at -11.7 ps here and -16.9 ps flat at FF). So
+# each pin's errors are shifted by flat timing's offset from this session's for the
+# copy buffer that the tree chose (FLAT_CLOCK_LOGS, one flat run a corner of the routed
+# top in the functional mode).
+proc flat_clock_offsets {logs} {
+  set offsets [dict create]
+  foreach log $logs {
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {func (SS|FF): clk_core arrival (\S+) .* ([-+][0-9.]+) ps against the top} $line -> corner instance offset]} {
+        dict set offsets $instance [string tolower $corner] $offset
+      }
+    }
+    close $channel
+  }
+  return $offsets
+}
+
 if {$round == 1 && [llength $::env(BLOCKS)]} {
   set corners [string tolower $::env(CORNERS)]
-  set copy_masters {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  set flat_offsets [flat_clock_offsets $::env(FLAT_CLOCK_LOGS)]
   foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_partition_\d+$} [$inst getName]]} {
       continue
@@ -65,10 +85,22 @@ if {$round == 1 && [llength $::env(BLOCKS)]} {
     }
     set partition [$sink getInst]
     set pin [get_pins [$partition getName]/[[$sink getMTerm] getName]]
+    set view_errors [partition_pin_errors [[$partition getMaster] getName] $pin $corners]
+    set shifts {}
+    foreach corner $corners view_error $view_errors {
+      if {![dict exists $flat_offsets [$partition getName] $corner]} {
+        error "no flat $corner clock arrival of [$partition getName] in $::env(FLAT_CLOCK_LOGS)"
+      }
+      lappend shifts [expr {[dict get $flat_offsets [$partition getName] $corner] - $view_error}]
+    }
+    puts [format "%s by %s: flat timing %s from the view's" [get_full_name $pin] [[$inst getMaster] getName] \
+      [join [lmap corner $corners shift $shifts {format "%s %+.1f ps" $corner $shift}] ", "]]
     set best ""
-    foreach name $copy_masters {
+    foreach name $partition_copy_masters {
       $inst swapMaster [[ord::get_db] findMaster $name]
-      set errors [partition_pin_errors [[$partition getMaster] getName] $pin $corners]
+      set errors [lmap error [partition_pin_errors [[$partition getMaster] getName] $pin $corners] shift $shifts {
+        expr {$error + $shift}
+      }]
       set score [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
       puts [format "%s by %s: %s against the top's mean" [get_full_name $pin] $name \
         [join [lmap corner $corners error $errors {format "%s %+.1f ps" $corner $error}] ", "]]

@@ -9,3 +9,6 @@ open_routed_checkpoint $source
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$source.spef
+
+# Netlist for flat timing of a top before its first ECO round
+write_verilog $build_dir/$source.v

@@ -45,8 +45,22 @@ $(OUT)/9_drt.odb: $(OUT)/8_grt.odb $(FLOW_DIR)/detail_route.tcl
 $(OUT)/9_drt.spef: $(OUT)/9_drt.odb $(FLOW_DIR)/extract.tcl
 	$(call run_step,9_extract,env EXTRACT_SOURCE=9_drt $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)
 
-$(OUT)/9_eco1.odb: $(OUT)/9_drt.odb $(OUT)/9_drt.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
-	$(call run_step,9_eco1,env ECO_ROUND=1 $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
+# A top's first round sets the stages' clock pins by flat timing, one run a corner, with
+# the stages' routed netlist and parasitics linked in. Flat timing fails here on slack
+# that the rounds have yet to repair, so its status is ignored, and the round stops
+# unless the log gives every stage's clock arrival.
+FLAT_CLOCK_LOGS := $(if $(BLOCKS),$(OUT)/reports/9_drt_flat_ss.log $(OUT)/reports/9_drt_flat_ff.log)
+STAGE_FINAL := $(BUILD_ROOT)/$(BLOCKS)/final
+
+$(OUT)/reports/9_drt_flat_%.log: $(OUT)/9_drt.spef scripts/flat_timing.tcl $(STAGE_FINAL).v $(STAGE_FINAL).spef
+	@mkdir -p $(OUT)/reports
+	@echo "$(LEVEL): 9_drt_flat_$*"
+	-@env LEVEL=duckweed SDC_FILE= MODE=func CORNER=$* TOP_NETLIST=$(OUT)/9_drt.v TOP_SPEF=$(OUT)/9_drt.spef \
+	  STAGE_NETLIST=$(STAGE_FINAL).v STAGE_SPEF=$(STAGE_FINAL).spef WORK_DIR=$(OUT)/flat_$* \
+	  sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $@ 2>&1
+
+$(OUT)/9_eco1.odb: $(OUT)/9_drt.odb $(OUT)/9_drt.spef $(FLAT_CLOCK_LOGS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
+	$(call run_step,9_eco1,env ECO_ROUND=1 FLAT_CLOCK_LOGS="$(FLAT_CLOCK_LOGS)" $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(OUT)/9_eco1.spef: $(OUT)/9_eco1.odb $(FLOW_DIR)/extract.tcl
 	$(call run_step,9_extract_eco1,env EXTRACT_SOURCE=9_eco1 $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)

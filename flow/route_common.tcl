@@ -38,6 +38,17 @@ proc read_constraints_after_tree {} {
 # A partition's clock pin is due at the top's mean register arrival less the partition's
 # own latency, which its views give at each corner and pin slew. The error is the pin's
 # arrival plus that latency against the mean, at each corner, on the parasitics loaded.
+#
+# A pin's copy buffer comes in five sizes and three Vts. A cell's delay grows from FF to
+# SS by a ratio of its own, and with LVT alone stage 2 of the second trial could come no
+# nearer than 11.7 ps at one corner or the other.
+set partition_copy_masters {}
+foreach size {BUFx12 BUFx8 BUFx4f BUFx3 BUFx2} {
+  foreach vt {SL L R} {
+    lappend partition_copy_masters ${size}_ASAP7_75t_$vt
+  }
+}
+
 proc block_latency {block corner slew} {
   set channel [open [block_view $block .$corner.latency]]
   set points {}
