@@ -479,7 +479,8 @@ registers and the lockup latches between stages. The die height is the stage hei
 this channel, 110 + 15 = 125 um, with a margin at the north and south edges, about 130 um.
 The die is therefore about 380 by 130 um. The fresh vector and the bus enter on the west
 edge, the output and the bus leave on the east edge, and the AHB-Lite, TAP, scan, clock
-and reset pins are on the south edge.
+and reset pins are on the south edge. Each scan output stands directly below its chain's
+scan output on the last stage, so that the chain leaves the last stage straight down.
 
 The first placement of the top sized both regions from their cell area at 50%
 utilisation: the ingress region came out at 74.5 um and the output region at 18.1 um,
