@@ -239,10 +239,17 @@ proc report_routed_step {stage} {
 # scan enable pin, but when the net was the scan enable's, the route stuck at 755 and
 # then 886 markers. Every signal net therefore loses its detailed wires, the global
 # routes are kept, and the route runs again over the whole level.
+#
+# A clean ECO route takes three to six of the router's iterations. At the stage, the
+# last round's 18 rerouted nets stuck at 240 markers from the 10th, and from the 30th one
+# worker took over a quarter of an hour each time while the others waited. A route
+# therefore stops after 20, and its markers go to a session of its own.
+set eco_route_iterations 20
+
 proc route_changed_nets {drc_report} {
   set block [ord::get_db_block]
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} error]
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::eco_route_iterations} error]
   set output [utl::teeStringEnd]
   if {$failed} {
     if {![regexp {Pin (\S+) does not have access point} $output -> name]} {
@@ -254,7 +261,7 @@ proc route_changed_nets {drc_report} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::eco_route_iterations
   }
   set channel [open $drc_report]
   set text [read $channel]
