@@ -72,8 +72,8 @@ handoff:
 	@for file in $(addprefix $(STAGE_VIEWS)/,$(HANDOFF_DATABASE)) $(addprefix $(TOP_VIEWS)/,$(HANDOFF_DATABASE)); do \
 	  test -f $$file || { echo "FAIL handoff: no $$file"; exit 1; }; \
 	done
-	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) -o $(STAGE_VIEWS)/9_eco2.odb -o flow/finish.tcl views
-	$(MAKE) -f flow/flow.mk LEVEL=duckweed BUILD_ROOT=$(HANDOFF_ROOT) -o $(TOP_VIEWS)/9_eco2.odb -o flow/finish.tcl \
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) -o $(STAGE_VIEWS)/9_eco3.odb -o flow/finish.tcl views
+	$(MAKE) -f flow/flow.mk LEVEL=duckweed BUILD_ROOT=$(HANDOFF_ROOT) -o $(TOP_VIEWS)/9_eco3.odb -o flow/finish.tcl \
 	  -o $(STAGE_VIEWS)/views/duckweed_stage.chains views
 	$(PYTHON_EXE) scripts/handoff.py --top $(TOP_VIEWS) --stage $(STAGE_VIEWS) --out $(HANDOFF_DIR)
 

@@ -3,10 +3,14 @@
 source [file dirname [info script]]/route_common.tcl
 
 # Rounds
-# The first round starts from the routed database, the second from the first's. Nets
-# that the first round rerouted can come out longer than their old routes, and at the
-# stage seven of them then broke the slew limit by up to 65 ps, which only a second look
-# at the extracted result finds.
+# The first round starts from the routed database, the second from the first's and the
+# third from the second's. Nets that the first round rerouted can come out longer than
+# their old routes, and at the stage seven of them then broke the slew limit by up to
+# 65 ps, which only a second look at the extracted result finds. The second round's
+# route can lengthen nets that it did not touch as well: on the third trial's top a port
+# net went from 9.6 to 13.2 fF, and its slew from 240 to 323 ps against a limit of 320.
+# The third round repeats the second on its result, and passes it through where nothing
+# is left to repair.
 set round $::env(ECO_ROUND)
 set source [expr {$round == 1 ? "9_drt" : "9_eco[expr {$round - 1}]"}]
 set target 9_eco$round
@@ -121,7 +125,7 @@ if {$round == 1 && [llength $::env(BLOCKS)]} {
 # 69 nets, whose new routes detoured through the crowded lanes (one net went from 14.9
 # to 24.5 fF), and it left eight slew misses and -54.6 ps of setup, where 15% took six
 # cells and left none.
-set last_round [expr {$round == 2}]
+set last_round [expr {$round >= 2}]
 set slew_margin 15
 global_route -start_incremental
 repair_design_in_every_mode -slew_margin $slew_margin -cap_margin 15
@@ -129,7 +133,7 @@ repair_design_in_every_mode -slew_margin $slew_margin -cap_margin 15
 # Long nets by hand
 # On a routed database repair_design judges a buffer by a wire estimate that it does
 # not have (EST-0027), so a net that the router took round the crowded pin bands can
-# stay over the slew limit. In the last round, each load still within the round's
+# stay over the slew limit. In the last rounds, each load still within the round's
 # margin of the limit gets a buffer halfway between its driver and itself. The limit is
 # lowered for the search and then set back.
 if {$last_round} {

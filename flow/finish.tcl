@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/route_common.tcl
 
-open_routed_checkpoint 9_eco2
+open_routed_checkpoint 9_eco3
 set block [ord::get_db_block]
 
 # Fill

@@ -21,7 +21,7 @@ GDS_ALLOW_EMPTY ?= fakeram.*|fakeregfile.*
 cts: $(OUT)/7_cts.odb
 grt: $(OUT)/8_grt.odb
 drt: $(OUT)/9_drt.odb
-eco: $(OUT)/9_eco2.odb
+eco: $(OUT)/9_eco3.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 views: $(addprefix $(OUT)/views/$(LEVEL),.lef .v .spef .chains $(addsuffix .lib,$(addprefix .,$(VIEW_CORNERS))) \
@@ -40,7 +40,7 @@ $(OUT)/8_grt.odb: $(OUT)/7_cts.odb $(FLOW_DIR)/global_route.tcl
 $(OUT)/9_drt.odb: $(OUT)/8_grt.odb $(FLOW_DIR)/detail_route.tcl
 	$(call run_step,9_drt,$(ROUTE_OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
-# Timing ECO on the routed database, in two rounds, each against the extracted
+# Timing ECO on the routed database, in three rounds, each against the extracted
 # parasitics of what it starts from
 $(OUT)/9_drt.spef: $(OUT)/9_drt.odb $(FLOW_DIR)/extract.tcl
 	$(call run_step,9_extract,env EXTRACT_SOURCE=9_drt $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)
@@ -68,7 +68,13 @@ $(OUT)/9_eco1.spef: $(OUT)/9_eco1.odb $(FLOW_DIR)/extract.tcl
 $(OUT)/9_eco2.odb: $(OUT)/9_eco1.odb $(OUT)/9_eco1.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
 	$(call run_step,9_eco2,env ECO_ROUND=2 $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.lefs &: $(OUT)/9_eco2.odb $(FLOW_DIR)/finish.tcl
+$(OUT)/9_eco2.spef: $(OUT)/9_eco2.odb $(FLOW_DIR)/extract.tcl
+	$(call run_step,9_extract_eco2,env EXTRACT_SOURCE=9_eco2 $(ROUTE_OPENROAD) $(FLOW_DIR)/extract.tcl)
+
+$(OUT)/9_eco3.odb: $(OUT)/9_eco2.odb $(OUT)/9_eco2.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_reroute.tcl
+	$(call run_step,9_eco3,env ECO_ROUND=3 $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef $(OUT)/final.lefs &: $(OUT)/9_eco3.odb $(FLOW_DIR)/finish.tcl
 	$(call run_step,final,$(ROUTE_OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 $(OUT)/final.gds: $(OUT)/final.def $(ROUTED_BLOCK_GDS) $(FLOW_DIR)/gds.py
@@ -120,7 +126,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call routed_block_views,$(block))))
 
 route-times:
-	@for step in 7_cts 8_grt 9_drt 9_extract 9_eco1 9_extract_eco1 9_eco2 final gds views_lef $(addprefix views_,$(VIEW_CORNERS)) views_chains \
+	@for step in 7_cts 8_grt 9_drt 9_extract 9_eco1 9_extract_eco1 9_eco2 9_extract_eco2 9_eco3 final gds views_lef $(addprefix views_,$(VIEW_CORNERS)) views_chains \
 	    $(foreach mode,$(MODES_$(LEVEL)),$(addprefix timing_$(mode)_,ss tt ff)) final_image; do \
 	  test -f $(OUT)/logs/$$step.time && printf "%-14s %8s s\n" $$step "$$(tail -n 1 $(OUT)/logs/$$step.time)"; \
 	done; true
