@@ -235,10 +235,12 @@ proc report_routed_step {stage} {
 
 # Detailed route after an ECO
 # The router can stop on a pin that it finds without an access point (DRT-1231), on a
-# net that the ECO did not touch. Clearing that net alone served once at the stage, on a
-# scan enable pin, but when the net was the scan enable's, the route stuck at 755 and
-# then 886 markers. Every signal net therefore loses its detailed wires, the global
-# routes are kept, and the route runs again over the whole level.
+# net that the ECO did not touch, whose access the wires around it now block. The nets
+# of every cell within 2 um of that pin then lose their detailed wires, the global routes
+# kept, and the route runs again, three times at most. Nets of more than 50 pins keep
+# their wires: cleared, the scan enable's net once left the stage at 755 and then 886
+# markers. Where that does not serve, every signal net loses its wires and the route
+# runs again over the whole level, which at the top took the first round 20 minutes.
 #
 # A clean ECO route takes three to six of the router's iterations. At the stage, the
 # last round's 18 rerouted nets stuck at 240 markers from the 10th, and from the 30th one
@@ -246,14 +248,58 @@ proc report_routed_step {stage} {
 # therefore stops after 20, and its markers go to a session of its own.
 set eco_route_iterations 20
 
+proc clear_nets_beside {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance for pin $pin_name"
+  }
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getITerms]] > 50} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc route_changed_nets {drc_report} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::eco_route_iterations} error]
-  set output [utl::teeStringEnd]
-  if {$failed} {
+  set attempt 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::eco_route_iterations} error]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     if {![regexp {Pin (\S+) does not have access point} $output -> name]} {
       error $error
+    }
+    incr attempt
+    if {$attempt <= 3} {
+      puts "Route again, nets beside $name: [clear_nets_beside $name] cleared, since the pin has no access point"
+      continue
     }
     puts "Route again, every signal net: $name has no access point"
     foreach net [$block getNets] {
@@ -262,6 +308,7 @@ proc route_changed_nets {drc_report} {
       }
     }
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::eco_route_iterations
+    break
   }
   set channel [open $drc_report]
   set text [read $channel]
