@@ -632,8 +632,10 @@ inputs, 1,778 of the stage's 2,584 and 2,860 of the top's 4,128 (3,943 from repa
 185 from the ECO, in the release run), and nearly all of them
 sit on links between flops under different clock gates, whose branches of the tree
 differ by 10 to 20 ps. The chains are still cut into strips by placement, but within a
-strip the order charges a link between two gates' flops 3 um on top of its length, so
-that a chain runs through one gate's flops before it moves to the next.
+strip the order charges a link between two gates' flops 2 um on top of its length, so
+that a chain runs through one gate's flops before it moves to the next. At 3 um the
+block's stitching stood just over the 5% limit. The top's scan outputs stand below the
+last stage's scan pins, so that the chains leave it by the shortest wire.
 
 **Register polarity.** A flop that gives only QN can hold its register inverted, so that
 QN feeds the next register's D with no inverter between them. Synthesis chooses each
@@ -649,7 +651,9 @@ clock latency (its clock tree paths read 0 and 3.3 ns at SS), so the tree builde
 the stage pins too late. The stage's views now give its mean register arrival from its
 clock pin at each corner and pin slew, and after the tree is built each stage pin's
 driver is fed from the tree net, along its path from the root, that brings the pin
-nearest the top's mean less that latency at both corners.
+nearest the top's mean less that latency at both corners. Once the top is routed, the
+first ECO round sizes each pin's driver again, in three Vts, and reads the stages' clocks
+with the offsets that flat timing of the routed top finds against the views.
 
 **Hold cells at their cause.** Hold cells on paths from the top into the stages go with
 the clock balance, and those on scan links with the chain order. Hold uncertainty, the

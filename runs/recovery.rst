@@ -458,6 +458,229 @@ functional mode at SS and FF only.
 .. image:: recovery_second_top.png
    :alt: Routed layout of the second trial's top, M2 to M7, with the four stages in a row
 
+Third round of changes
+----------------------
+
+After the second trial two things stood between the flow and a release run: scan
+stitching at 5.04% of the block's routed wire, over the 5% limit, and stage 2's clock
+16.9 ps early at FF. This round takes both, and two faults of the ECO that its trials
+found.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+We traced every link of the second trial's routed chains and summed the routed wire by
+what each link joins, with the lengths that ``scripts/scan_wirelength.tcl`` counts:
+
+=====================================  =========  ===========  =========
+Link                                   Links      Wire         Each
+=====================================  =========  ===========  =========
+Stage, flop to flop                    4,759      8,349 um     1.75 um
+Stage, scan input to first flop        32         2,228 um     69.6 um
+Stage, last flop to lockup latch       32         1,923 um     60.1 um
+Top, flop to flop                      9,237      14,756 um    1.60 um
+Top, last stage to scan output         28         983 um       35.1 um
+Top, stage to stage                    96         3,613 um     37.6 um
+Top, scan input to first flop          29         1,369 um     47.2 um
+Top, last flop to lockup latch         34         1,357 um     39.9 um
+=====================================  =========  ===========  =========
+
+A link between flops already runs close to the cells' own pitch, since QN and SI of
+neighbouring SDFH cells stand about 1.3 um apart. Each stage chain climbs some 40 um past
+the memory row from its input in the west and comes back to its output in the east.
+Moving the stage's scan pins towards each other would shorten those climbs by less than
+it lengthens the 96 links between stages, and moving them apart does the reverse, so the
+stage's pins stay where they are.
+
+Two changes cost little elsewhere. The top's scan outputs were spread from the last
+stage's west edge to the die's east edge, while the last stage's scan pins stand within
+18 um of each other. Each output now takes the free M5 slot nearest below its chain's
+pin (commit c20c58e), which leaves about 16.4 um of straight wire. Links between clock
+gates had been charged 3 um when the chains were ordered. We ran the stitching step
+again on the second trial's placements at lower charges:
+
+====================================  ============  ============  ============
+Charge between clock gates            3 um          2 um          1 um
+====================================  ============  ============  ============
+Stage stitching at placement          11,439 um     11,038 um     10,582 um
+Stage links between gates             419           603           965
+Top stitching at placement            17,329 um     16,848 um     15,930 um
+Top links between gates               586           807           1,574
+====================================  ============  ============  ============
+
+We took 2 um (commit d56aee2). Laid out from the same synthesised stage, it put 1,364
+hold buffers in at the tree step against 1,168, about one for each new link between
+gates, and 12 um2 more cells at global route (3,381.7 um2), within the stage's area goal.
+At 1 um the stage would have needed some 550 more hold cells. With both changes the
+block's stitching at detailed placement, estimated by half-perimeter, fell from 5.55% to
+5.38%.
+
+Stage clocks
+~~~~~~~~~~~~
+
+The first ECO round sized each stage's clock copy buffer by the stage's timing view. On
+the second trial's routed top, flat timing put the stages 2 to 8 ps earlier than the
+round did, and with LVT buffers, whose delay grows from FF to SS in one ratio, stage 2
+could come no nearer than 11.7 ps at one corner or the other. The top now runs flat
+timing at SS and FF on its routed database before the round, and the round shifts each
+pin's errors by flat timing's offset for the buffer that the tree chose. The copy comes
+in five sizes and three Vts (commit bc7b027). On the second trial's routed top the round
+then chose within 5.5 to 11.8 ps of the mean for all four stages, where it had left
+stage 2 at 16.7 ps flat.
+
+ECO routes and rounds
+~~~~~~~~~~~~~~~~~~~~~
+
+With the top trial below under way, we started ``make signoff THREADS=8`` on a clean
+clone of commit 3a389df. Its stage matched a trial stage laid out beside it (their
+``9_drt.odb`` identical byte for byte), and both stuck in the last ECO round. That round
+put in nine cells and rerouted 18 nets, and its route stopped on a pin without access
+point::
+
+    [ERROR DRT-1231] Pin mid_data\[509\]_inverted$_DFF_P_/SE does not have access point
+    Route again, every signal net: mid_data\[509\]_inverted$_DFF_P_/SE has no access point
+
+The route of every signal net then fell to about 250 markers by its 10th iteration and
+stayed there, and from the 30th one worker ran alone for over a quarter of an hour each
+time. We stopped the run some 40 minutes into the round. An ECO route now stops after
+20 iterations (commit 7225257), where a clean one takes three to six, and its markers go
+to the second session that the flow already had for them. From the stopped run's first
+round, the last round then left 245 markers, and the second session routed their 152
+nets again and left none, 45 minutes after the round began.
+
+The top trial's sign-off failed on one slew miss. Its port net ``net2478``, from the
+delay cell ``input2480`` at the west edge to ``bus_data_0[401]`` 52 um away, had 240 ps
+of slew after the first round, under the second round's search limit of 272 ps, and
+the second round's route lengthened it from 9.6 to 13.2 fF without touching it::
+
+    bus_data_0[401]$_DFF_P_/D             320.00  322.97   -2.97 (VIOLATED)
+    input2480/Y                           320.00  322.26   -2.26 (VIOLATED)
+
+A third round now repeats the second on its extracted result (commit f21efa8), and
+passes the database through where nothing is left to repair.
+
+The top's first ECO round met DRT-1231 on the same untouched register,
+``u_ingress.recirc_data_q[699]`` D, in the second trial, the top trial and the third
+trial's top, and each time routed every signal net again. In the third trial's top, with
+the route stopped at 20 iterations, its second session met DRT-1231 again on
+``out_data[492]`` D and began a second route of every net. The nets of the cells within
+2 um of such a pin now lose their wires first, up to three times, before every net does
+(commit fcea69a). Nets of more than 50 pins keep theirs, since the scan enable's net,
+cleared alone, once left the stage at 886 markers.
+
+Third trial
+-----------
+
+The third trial's stage is the stopped release run's, from commit 3a389df, whose last ECO
+round we ran again with the 20-iteration stop, in eight threads, and then took through
+the finish, the views and the timing step. Its sign-off passed every check (29), and
+these are its figures beside the second trial's:
+
+==============================  ==============  ==============
+Stage                           Second trial    Third trial
+==============================  ==============  ==============
+Cells                           21,631          21,757
+Cell area                       3,372.9 um2     3,384.8 um2
+                                (-3.9%)         (-3.6%)
+Power on the workload           60.88 mW        60.92 mW
+Setup, worst mode, SS           +7.1 ps         +6.9 ps
+Hold, worst mode and corner     +4.9 ps         +4.2 ps
+Hold cells (scan input, data,   1,894 (406,     2,022 (539,
+other)                          1,393, 95)      1,388, 95)
+Scan stitching, routed          12,826 um       12,739 um
+                                (4.75%)         (4.71%)
+==============================  ==============  ==============
+
+The charge of 2 um took 133 more hold cells onto scan inputs and spared only 87 um of
+routed stitching, where it had spared 401 um at placement.
+
+.. image:: recovery_third_stage.png
+   :alt: Routed layout of the third trial's stage, M2 to M6, with the memory row along the south edge
+
+The top trial was laid out from commit bc7b027 against the second trial's stage, in six
+threads. Its first ECO round read flat timing's offsets and chose these copies:
+
+=======  ======================  ===================  ======================
+Stage    Flat before the round   Copy chosen          Flat after the ECO
+         (SS, FF)                                     (SS, FF)
+=======  ======================  ===================  ======================
+0        +4.8, -4.0 ps           BUFx8_ASAP7_75t_SL   +1.8, -5.1 ps
+1        +15.4, +5.8 ps          BUFx12_ASAP7_75t_SL  +7.6, +2.8 ps
+2        -7.4, -14.8 ps          BUFx2_ASAP7_75t_SL   +5.3, -11.4 ps
+3        -11.0, -10.4 ps         BUFx8_ASAP7_75t_R    +2.4, -5.1 ps
+=======  ======================  ===================  ======================
+
+Every stage clock came within the plan's 15 ps at both corners. The moved clocks cost
+the first round 449 hold buffers against 235 in the second trial. The top's sign-off
+passed 29 checks and failed ``electrical`` on the one slew miss of section ECO routes
+and rounds. We then ran the third round on its database (commit f21efa8). It put in two
+buffers by repair and six by hand and left no slew miss in any mode, and sign-off's
+``electrical``, ``slack``, ``routing`` and ``parasitics``, run with ``--only`` on the
+result, passed. The other checks were not repeated on it.
+
+================================  ==============  ==============
+Top                               Second trial    Top trial,
+                                                  three rounds
+================================  ==============  ==============
+Cells                             32,188          32,464
+Cell area                         5,526.5 um2     5,555.4 um2
+                                  (-4.3%)         (-3.8%)
+Power on the workload             286.39 mW       286.43 mW
+Setup, SS, and hold, FF           +9.7, +4.1 ps   +14.3, +4.0 ps
+Flat setup, SS, and hold, FF      +9.7, +3.8 ps   +14.3, +4.0 ps
+Stage clocks, SS                  -3.2 to +13.4   +1.8 to +7.6
+                                  ps              ps
+Stage clocks, FF                  -16.9 to +4.3   -11.4 to +2.8
+                                  ps              ps
+Top scan stitching, routed        22,503 um       21,706 um
+                                  (5.88%)         (5.68%)
+================================  ==============  ==============
+
+The power, flat and clock figures are those of two rounds. Counted with the third trial's
+stage, whose chains are ordered at 2 um, the block's stitching is 4.96%, under the 5%
+limit.
+
+The third trial's top was laid out from commit 7225257 against the third trial's stage,
+in eight threads, as a release run would lay it out. Flat timing of its routed database
+put the stages at +4.0, +14.6, -5.4 and -12.5 ps at SS and -4.4, +5.4, -16.8 and
+-11.2 ps at FF, and its first round chose copies within 4.4 to 12.4 ps of the mean
+(BUFx12_ASAP7_75t_L, BUFx12_ASAP7_75t_SL, BUFx2_ASAP7_75t_SL and BUFx8_ASAP7_75t_R for
+stages 0 to 3). Its route then met DRT-1231 twice, as section ECO routes and rounds
+tells, and we stopped it and ran the round again from commit fcea69a. That round met
+DRT-1231 on three registers in turn, each after its nets' neighbours had been cleared
+for the one before, and cleared 138, 182 and 157 nets. The route then ran to its 20
+iterations and left 882 markers, and the second session routed their 371 nets again and
+left none. The round took 36 minutes, as long as the top trial's route of every net.
+
+The second and third rounds put in 66 and 26 cells and routed clean at once. The
+finish, the GDS and the timing step followed. Its figures, from the flow's finish step,
+flat timing in the functional mode and the project's scripts:
+
+================================  ==============  ==============
+Top and block                     Second trial    Third trial
+================================  ==============  ==============
+Top cells                         32,188          32,443
+Top cell area                     5,526.5 um2     5,553.1 um2
+                                  (-4.3%)         (-3.9%)
+Top setup, SS, and hold, FF       +9.7, +4.1 ps   +18.4, +3.9 ps
+Flat setup, SS, and hold, FF      +9.7, +3.8 ps   +18.4, +4.0 ps
+Stage clocks, SS                  -3.2 to +13.4   +1.1 to +7.3
+                                  ps              ps
+Stage clocks, FF                  -16.9 to +4.3   -12.8 to +2.8
+                                  ps              ps
+Block cells                       118,712         119,471 (+0.6%
+                                                  on the plan)
+Scan stitching, top / block       5.88 / 5.04%    5.68 / 4.96%
+================================  ==============  ==============
+
+Sign-off ran on this top with ``--only electrical,slack,routing,parasitics,power,goals,clocks``:
+``parasitics``, ``electrical``, ``slack``, ``power`` and ``routing`` passed, and we
+stopped ``clocks`` and ``goals`` unfinished, at the end of the session. No other sign-off
+check and no ``make checks`` ran on it.
+
+.. image:: recovery_third_top.png
+   :alt: Routed layout of the third trial's top, M2 to M7, with the four stages in a row
+
 What failed or went unchecked
 -----------------------------
 
@@ -510,3 +733,28 @@ The second trial leaves these:
   ``rtl``, ``equiv`` and ``crossings`` ran on that top, with ``--only``, and passed. The
   second trial's top ran no sign-off check and no ``make checks``, only the cell count,
   flat timing in the functional mode and the scan share.
+
+The third round leaves these:
+
+- No release run has finished. The one we started stuck in the stage's last ECO round
+  and was stopped (section ECO routes and rounds), so release 1.0 stays the release and
+  ``runs/signoff.csv`` still holds the second trial's rows.
+- The third trial's stage ran its last ECO round, the finish and the views from the
+  stopped run's databases, not in one run. Its ``9_drt.odb`` was identical to that of a
+  trial laid out beside it, and a clean run of the same commit should give the same
+  stage.
+- The third ECO round has run only on the top trial, and there only ``electrical``,
+  ``slack``, ``routing`` and ``parasitics`` were signed off again after it.
+- The clearing of the nets beside a pin without access point has run only on the third
+  trial's top (section Third trial). It met three registers in turn there, and the
+  round took as long as a route of every net.
+- The third trial's top has not been signed off in full: ``clocks``, ``goals`` and every
+  check but the five of section Third trial are open on it.
+- Scan stitching stays over the 4.5% that we aimed at after three attempts: the order
+  by clock gate (first trial, block 5.00%), the sector sweep with the wire each link adds
+  (second trial, 5.04%), and the scan outputs under the last stage with the lower charge
+  between gates (third trial, 4.96%). The stage's chains climb past the memory row twice
+  each, some 2,560 um of a stage's 12,739 um, and its links between flops run at 1.75 um
+  against a pitch of about 1.3 um.
+- Flat timing ran in the functional mode only on the trials, at SS and FF, and
+  ``make checks`` did not run as a whole on them.

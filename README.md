@@ -107,25 +107,41 @@ No row stands open at either level, so `signoff/pending` is gone. What the check
 bind, and what we know to be unfinished, is this:
 
 - Release 1.1, an area and power recovery, is under way (design specification, Area
-  recovery, and runs/recovery.rst). The stage now stores registers inverted where that
+  recovery, and runs/recovery.rst). The stage stores registers inverted where that
   spares an inverter, under names of their own so that sign-off pairs them with the RTL,
-  and its second trial passed sign-off at every check: 21,631 cells against 25,285,
-  3,372.9 um2 of cells (3.9% below release 1.0), 60.88 mW, setup +7.1 ps and hold
-  +4.9 ps. Synthesis now maps memories to registers, so that the event counters' delay
-  line keeps the RTL's names; sign-off's comparison with the RTL had failed at the top
-  because its pairing of those flops followed the scan chain order. The top keeps
-  release 1.0's polarity, since with its registers inverted it missed setup by 35.5 ps.
-  Laid out against the signed-off stage, that top reached setup +9.7 ps and hold
-  +4.1 ps in the flow's reports (which matched sign-off to 0.01 ps on release 1.0's
-  databases), 5,526.5 um2 of cells (4.3%
-  below release 1.0) and, flat with the stages, +9.7 and +3.8 ps, with 118,712 cells in
-  the block against the target of 122,300. It has not been signed off. Two things stand
-  between the flow and a release run. Scan stitching takes 5.04% of the routed wire,
-  over the 5% limit. Stage 2's clock comes 16.9 ps before the top's registers at FF,
-  1.9 ps outside the plan's 15 ps; every other stage clock is within it. The sign-off
-  configurations carry release 1.1's area and power goals, runs/signoff.csv holds the
-  trial stage's figures and `scripts/count_cells.tcl` release 1.1's plan, so a full
-  sign-off or `make checks` of release 1.0's build now fails those.
+  and synthesis maps memories to registers so that the event counters' delay line keeps
+  the RTL's names. The top keeps release 1.0's polarity, since with its registers
+  inverted it missed setup by 35.5 ps. The third round of changes (runs/recovery.rst,
+  section Third round of changes) brings scan stitching under its limit and every stage
+  clock within the plan's 15 ps. The top's scan outputs stand below the last stage's
+  scan pins, links between clock gates are charged 2 um instead of 3 when the chains are
+  ordered, and the first ECO round sets the stages' clock pins by flat timing with copy
+  buffers in three Vts. An ECO route stops after 20 iterations and sends its markers to
+  a session of its own, and a third ECO round repeats the second.
+- The third trial's stage passed sign-off at every check: 21,757 cells against 25,285,
+  3,384.8 um2 of cells (3.6% below release 1.0), 60.92 mW, setup +6.9 ps and hold +4.2
+  ps. The top trial, laid out against the second trial's stage and taken through three
+  ECO rounds, reached setup +14.3 ps and hold +4.0 ps, 5,555.4 um2 of cells (3.8% below
+  release 1.0) and 286.43 mW. In flat timing its stage clocks stand within +1.8 to +7.6
+  ps of the top's registers at SS and -11.4 to +2.8 ps at FF, and with the third trial's
+  stage the block's scan stitching is 4.96%. Its sign-off passed every check but
+  `electrical` before the third round, and `electrical`, `slack`, `routing` and
+  `parasitics` after it.
+- The third trial's top, laid out against that stage in eight threads as a release run
+  would, reached setup +18.4 ps and hold +3.9 ps, 5,553.1 um2 of cells (3.9% below
+  release 1.0), stage clocks within +1.1 to +7.3 ps at SS and -12.8 to +2.8 ps at FF in
+  flat timing, 119,471 cells in the block and scan stitching of 4.96%. Sign-off's
+  `electrical`, `slack`, `routing`, `parasitics` and `power` passed on it; its other
+  checks have not run.
+- No release run of release 1.1 has finished. The one that we started stuck in the
+  stage's last ECO round, on the fault that the 20-iteration stop now ends, and we
+  stopped it. Release 1.0 stays the release. The sign-off configurations carry release
+  1.1's area and power goals, runs/signoff.csv holds the second trial's figures and
+  `scripts/count_cells.tcl` release 1.1's plan, so a full sign-off or `make checks` of
+  release 1.0's build now fails those.
+- Scan stitching stays above the 4.5% that we aimed at, at every attempt
+  (runs/recovery.rst). Each stage chain climbs some 40 um past the memory row and back,
+  and links between flops already run close to the cells' pitch.
 - In release 1.0 the stages' registers see clk_core after the top's own, by 24 to 35 ps
   at FF and 41 to 66 ps at SS in flat timing, where the plan allows 15 ps, and scan
   stitching takes 4.91% of the routed wire, under the 5% limit but over the 4.5% that we
