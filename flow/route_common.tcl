@@ -235,12 +235,13 @@ proc report_routed_step {stage} {
 
 # Detailed route after an ECO
 # The router can stop on a pin that it finds without an access point (DRT-1231), on a
-# net that the ECO did not touch, whose access the wires around it now block. The nets
-# of every cell within 2 um of that pin then lose their detailed wires, the global routes
-# kept, and the route runs again, three times at most. Nets of more than 50 pins keep
-# their wires: cleared, the scan enable's net once left the stage at 755 and then 886
-# markers. Where that does not serve, every signal net loses its wires and the route
-# runs again over the whole level, which at the top took the first round 20 minutes.
+# net that the ECO did not touch. Nets whose wires are cut on their own pins lose their
+# wires before each route, which removes the cause (nets_cut_on_own_pins). Should the
+# router stop all the same, the nets of every cell within 2 um of that pin lose their
+# detailed wires, the global routes kept, and the route runs again, three times at most.
+# Nets of more than 50 pins keep their wires: cleared, the scan enable's net once left
+# the stage at 755 and then 886 markers. Where that clears nothing, every signal net
+# loses its wires and the route runs again over the whole level.
 #
 # A clean ECO route takes three to six of the router's iterations. At the stage, the
 # last round's 18 rerouted nets stuck at 240 markers from the 10th, and from the 30th one
@@ -283,8 +284,97 @@ proc clear_nets_beside {pin_name} {
   return $cleared
 }
 
+# Wires cut on their own pins
+# The router cuts a wire where it crosses the edge of one of its work boxes, and where
+# the cut lies on a pin of the same net it leaves it unmerged (endAddNets_merge). The M2
+# bars of the SDFHx1 D, SI and SE pins are wide enough to take such a cut. Read back in
+# a later session, the stub on the far side of the cut names the pin in the box beyond
+# it, which holds none of the pin's access points, and the router stops with DRT-1231
+# as soon as that box is worked. A cut lies on a gcell line, since the boxes are whole
+# gcells.
+proc nets_cut_on_own_pins {block} {
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] {
+    set line_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set line_y($y) 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set cut_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+          lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    if {![llength $shapes]} {
+      continue
+    }
+
+    # Path ends, each with the direction of its segment
+    set ends [dict create]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op <= $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $point ne $last} {
+          set direction [expr {[lindex $point 1] == [lindex $last 1] ? "x" : "y"}]
+          dict lappend ends [list $layer {*}$last] $direction
+          dict lappend ends [list $layer {*}$point] $direction
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set top [[$via getTopLayer] getName]
+        set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+      }
+    }
+
+    # Two segments of one direction meeting on a gcell line and on a pin
+    set cut 0
+    dict for {end directions} $ends {
+      if {[llength $directions] != 2 || [lindex $directions 0] ne [lindex $directions 1]} {
+        continue
+      }
+      lassign $end layer x y
+      if {[lindex $directions 0] eq "x" ? ![info exists line_x($x)] : ![info exists line_y($y)]} {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape shape_layer x_low y_low x_high y_high
+        if {$shape_layer eq $layer && $x_low <= $x && $x <= $x_high && $y_low <= $y && $y <= $y_high} {
+          set cut 1
+        }
+      }
+    }
+    if {$cut} {
+      lappend cut_nets $net
+    }
+  }
+  return $cut_nets
+}
+
 proc route_changed_nets {drc_report} {
   set block [ord::get_db_block]
+  set cut_nets [nets_cut_on_own_pins $block]
+  foreach net $cut_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Nets cut on their own pins, cleared: [llength $cut_nets]"
   set attempt 0
   while {1} {
     utl::teeStringBegin
@@ -297,8 +387,12 @@ proc route_changed_nets {drc_report} {
       error $error
     }
     incr attempt
+    set cleared 0
     if {$attempt <= 3} {
-      puts "Route again, nets beside $name: [clear_nets_beside $name] cleared, since the pin has no access point"
+      set cleared [clear_nets_beside $name]
+    }
+    if {$cleared > 0} {
+      puts "Route again, nets beside $name: $cleared cleared, since the pin has no access point"
       continue
     }
     puts "Route again, every signal net: $name has no access point"
