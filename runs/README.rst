@@ -49,6 +49,9 @@ counted before detailed routing.
    "recovery second trial, stage", "stage, sign-off", "+7.1", "0", "+4.9", "0", "0", "21,631", "3,373"
    "recovery second trial, top inverted", "top, gr / final report", "-56.3 / -35.5", "-642.3", "+3.9", "0", "0", "29,060", "5,442"
    "recovery second trial, top", "top, cts / routed", "+9.5 / +9.0", "0", "-5.5", "0", "not finished", "31,672", "5,477"
+   "release_1_1, flat", "top with stages, flat", "+18.4", "0", "+4.0", "n/a", "n/a", "119,495", "n/a"
+   "release_1_1", "stage, sign-off", "+15.7", "0", "+4.5", "0", "0", "21,763", "3,385"
+   "release_1_1", "top, sign-off", "+18.4", "0", "+4.0", "0", "0", "32,443", "5,553"
    "eco_cut_pins, stage ECO rounds", "stage, final report", "+13.6", "0", "+4.3", "0", "0", "21,758", "3,385"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's

@@ -4,8 +4,9 @@ Both levels: area and power recovery
 Release 1.0 carries cells that serve no function and cells that an unmet clock plan and
 an unlucky scan order cost. This record gives release 1.0's figures for the recovery,
 what we changed and why, and the first trial layout of both levels with the changes
-(design specification, Area recovery). The trial is not the release run of 1.1, which
-builds both levels from a clean checkout.
+(design specification, Area recovery). The trials are not the release run of 1.1, which
+builds both levels from a clean checkout and has a record of its own ("Both levels:
+release run of 1.1").
 
 Release 1.0
 -----------
