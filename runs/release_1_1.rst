@@ -31,6 +31,10 @@ Stage round      ECO cells   Time      Route
 3                7           5.4 min   no marker
 ===============  ==========  ========  ==========================================
 
+The stage came out as the third trial's stage (record "Both levels: area and power
+recovery", section Third trial), with the same 3,384.8 um2 of cells and 60.92 mW after
+its rounds, so a stage built in one run equals the one that trial built in two.
+
 The top's first round stopped on DRT-1231 at the three registers of the third trial,
 cleared 138, 182 and 157 nets around them, and left 892 markers after 20 iterations,
 which its markers' session routed. The later rounds routed clean.
