@@ -54,7 +54,7 @@
       "+test=reset_tap",
       "+test=crossing",
       "+test=mbist",
-      "+test=mbist +stuck_instance=u_stage2.gen_lane_pair[1] +stuck_bit=5 +stuck_value=1",
+      "+test=mbist +stuck_instance=u_stage2.gen_lane_pair[1] +stuck_bit=5 +stuck_value=1 +memory_short=u_stage0:59:12:13",
       "+test=tap",
       "+test=random"
     ]
