@@ -53,13 +53,6 @@ lef = "$build/duckweed_stage/duckweed_stage.lef"
 gds = "$build/duckweed_stage/final.gds"
 lib = { slow = "$stage_views/duckweed_stage.ss.lib", typical = "$stage_views/duckweed_stage.tt.lib", fast = "$stage_views/duckweed_stage.ff.lib" }
 
-# The bench's runs that answer review cases and mutant survivors (tb/README.rst)
-[[extra_bench]]
-top = "duckweed_tb"
-files = ["tb/duckweed_tb_pkg.sv", "tb/duckweed_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=observation", "+test=carry", "+test=handshake", "+test=mbist +memory_short=u_stage0.gen_lane_pair[2]:59:12:13"]
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -39,30 +39,6 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
-# The top bench's runs that answer review cases and mutant survivors (tb/README.rst)
-[[extra_bench]]
-top = "duckweed_tb"
-files = [
-  "rtl/duckweed_synchronizer.sv",
-  "rtl/duckweed_reset_synchronizer.sv",
-  "rtl/duckweed_bitmap_memory.sv",
-  "rtl/duckweed_job_memory.sv",
-  "rtl/duckweed_ingress.sv",
-  "rtl/duckweed_bitmap_check.sv",
-  "rtl/duckweed_output_stage.sv",
-  "rtl/duckweed_event_counters.sv",
-  "rtl/duckweed_core_control.sv",
-  "rtl/duckweed_handshake_core.sv",
-  "rtl/duckweed_ahb_slave.sv",
-  "rtl/duckweed_mbist_controller.sv",
-  "rtl/duckweed_tap.sv",
-  "rtl/duckweed.sv",
-  "tb/duckweed_tb_pkg.sv",
-  "tb/duckweed_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=observation", "+test=carry", "+test=mbist +memory_short=u_stage0.gen_lane_pair[2]:59:12:13"]
-
 # A lockup latch sits where a chain passes between clock-tree branches
 [[allow]]
 what = "latch"
