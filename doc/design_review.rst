@@ -148,7 +148,9 @@ Review runs
 We answered N3, N4 and the mutants that survived the bench with four more bench runs and
 two directed runs, described in tb/README.rst. The bench runs stand as an extra bench in
 both sign-off configurations (the stage's leaves out the handshake run), since the
-design's own list holds the twelve runs that the sign-off command allows.
+design's own list holds the twelve runs that the sign-off command allows. The record
+"Bench: the survivors of release 1.1" later folded them into the twelve runs, where
+the release bars count them.
 
 The figures below are from ``signoff run CONFIG -j 3 --only bench,coverage,mutants`` at
 commit dc1117f for both levels. The top's figures before are from the same command, at
