@@ -54,6 +54,7 @@ counted before detailed routing.
    "release_1_1", "top, sign-off", "+18.4", "0", "+4.0", "0", "0", "32,443", "5,553"
    "eco_cut_pins, stage ECO rounds", "stage, final report", "+13.6", "0", "+4.3", "0", "0", "21,758", "3,385"
    "bench_survivors", "both, RTL bench", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "port_skew, release_1_1's top", "top, sign-off", "+18.4", "0", "+4.0", "0", "0", "32,443", "5,553"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five
