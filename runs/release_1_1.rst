@@ -13,9 +13,10 @@ We cloned commit 6be85ac into an empty folder, pointed ``build/`` at an empty ca
 folder and ran ``make signoff THREADS=8`` with an empty ``HOME`` and only ``PATH``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set. The locked limits were not beside the clone when
 the run started. We put them there by hand while the top's flow ran, after the stage's
-sign-off had begun, and touched nothing else between the clone and the verdicts. The stage reached its views in 96 minutes, the top its GDS 98 minutes
-later, and the whole run ended after 250 minutes with ``make`` returning 0, within the
-README's three to five hours.
+sign-off had begun, and touched nothing else between the clone and the verdicts. The
+stage reached its views in 96 minutes, the top its GDS 98 minutes later, and the whole
+run ended after 250 minutes with ``make`` returning 0, within the README's three to five
+hours.
 
 Most of the stage's time went to its ECO rounds. Each of the first two stopped on a
 pin without an access point (DRT-1231) four times, cleared nets around it twice to no
