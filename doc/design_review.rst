@@ -142,6 +142,90 @@ Cases of the second reading
        generation in the integration notes. Shift keeps both, behind lockup latches.
      - Pattern rule only. No run can show tester skew.
 
+Review of release 1.2's change
+------------------------------
+
+Before the first layout run of release 1.2's functional ECO, a reviewer who had no part
+in it read the requirements, the interface specification's Registers section and the
+design specification's section on release 1.2, and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With FREEZE set, a write of 0b10 taken at edge T sees FREEZE still 1 at T. If
+       holding won over clearing, nothing would clear and counting would resume from
+       the old values.
+     - Medium
+     - The counters clear on the pulse whatever FREEZE says, and the plan states the
+       order: clear, then freeze, then count.
+     - ``test=counters`` (0b10 written while frozen, then every counter read against
+       the bench's model)
+   * - E2
+     - A write reaches the core while it drains for MBIST, so it takes effect, but the
+       fabric side sees CORE_READY fall before the acknowledge and answers ERROR.
+     - Medium
+     - None in release 1.2, which keeps the handshake of release 1.1 as asked. Every
+       core-domain write has had this outcome since release 1.0. The interface
+       specification now states it under Registers.
+     - Not tested. The bench has no case in which RUNBIST lands inside a write's
+       access, and the outcome stays open for a later release.
+   * - E3
+     - A fabric reset after the request has risen leaves the access to the core, which
+       may still make it.
+     - Low
+     - None. It holds for every core-domain write since release 1.0, and the interface
+       specification's rule for a fabric reset alone (an access the core has taken is
+       made) covers the write once the core sees the request.
+     - ``test=counters`` (fabric reset while frozen), ``test=crossing``
+   * - E4
+     - The clear is decoded from the request's clk_fabric payload and reaches 160
+       clk_core flops, which might be untimed.
+     - Medium
+     - No change. The constraints bound every clk_fabric to clk_core path to one core
+       period (timing constraints, Exceptions), and that bound times the
+       new endpoints too.
+     - Sign-off's slack check of the ECO's top in every mode
+   * - E5
+     - A new flop with only an inverted output flips every later bit of its chain and
+       lengthens it by one, so an old chain map no longer holds.
+     - Medium
+     - The ECO writes the chain map again from its own database, and the shift
+       simulation runs on the ECO's netlist.
+     - ``tests/scan/shift.py`` and ``scripts/check_scan.tcl`` in ``make checks-eco``
+   * - E6
+     - The frozen table excepted only the patch's prefix, so every swept start cell would
+       fail the placement item, and fill might count as removed.
+     - Medium
+     - The cone step writes the swept cells, read from the routed start database, and
+       the new register into signoff/duckweed_eco.except.toml. A trial frozen check
+       showed that fill does not count and that the prefix matched no change.
+     - The ECO's frozen check, and ``make checks-eco`` comparing the list
+   * - E7
+     - The clock leaf that gains the new flop is a net the patch touched, so repair
+       could buffer it and delay its other sinks.
+     - Low
+     - Repair holds every clock net, and every start net of over 50 pins, even where
+       the patch added a pin to it.
+     - The ECO's frozen check (clock_tree)
+   * - E8
+     - The bound on rerouted nets did not follow from the plan's own figures.
+     - Low
+     - The plan derives it from the swept and touched nets and states the router's share
+       (design specification, Release 1.2, Planned size).
+     - The ECO's goals check
+   * - E9
+     - The new register's exception might not match its flattened name.
+     - Low
+     - The trial frozen check matched it (one clock-tree change allowed).
+     - The ECO's frozen check
+
 Review runs
 -----------
 

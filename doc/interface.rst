@@ -253,7 +253,7 @@ sequence of single transfers.
 ============  ===========  ======  =============================================================
 Address       Name         Access  Contents
 ============  ===========  ======  =============================================================
-0x000         ID           RO      0x4457_0100
+0x000         ID           RO      0x4457_0101 (release 1.1: 0x4457_0100)
 0x004         STATUS       RO      Bit 0 CORE_READY, the synchronised core_ready
 0x008         SLOT_CLEAR   WO      Write bits [4:0] = slot to clear it. Reads return 0
 0x00C         TABLE        RW1C    Bit 0 CLEARED, set by every initialisation, write 1 to clear
@@ -262,6 +262,7 @@ Address       Name         Access  Contents
 0x018         UNICAST      RO      Aggregation passes that left as UNICAST
 0x01C         DUPLICATE    RO      Aggregation passes that left as DUPLICATE
 0x020         ERROR        RO      Aggregation passes that left as ERROR
+0x024         COUNTERS     RW      Bit 0 FREEZE, bit 1 CLEAR (release 1.2, below)
 0x400-0x4FC   JOB[0..63]   RW      Job table entry ``(address - 0x400) / 4``
 ============  ===========  ======  =============================================================
 
@@ -269,10 +270,46 @@ Writes to a read-only register are ignored and answered OKAY. ID and STATUS are 
 in the fabric domain, with one wait state at most. Every other register lives in the core
 domain and is reached through the handshake described under Clock-domain crossings. A
 core-domain access takes several wait states and is answered ERROR, without effect, while
-CORE_READY is low.
+CORE_READY is low. An access already in progress when CORE_READY falls, as when MBIST is
+requested in mid-access, can still be made by the core, which serves requests through
+the drain, and yet be answered ERROR if the fabric side sees CORE_READY low before the
+acknowledge. Software that gets ERROR from a write in that window reads the register
+back.
 
-The counters are cleared by the core reset only. A counter read returns its value at the
-moment the core side takes the request.
+A counter read returns its value at the moment the core side takes the request. The
+core reset clears the counters, and from release 1.2 so does a write of COUNTERS.CLEAR.
+
+Counter freeze and clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds COUNTERS, so that software can read the five event counters as one
+consistent set and clear them without a core reset. The ID register tells the two maps
+apart. Release 1.1 answers an access to 0x024 with ERROR.
+
+=====  ======  ======  ===============================================================
+Bits   Name    Access  Meaning
+=====  ======  ======  ===============================================================
+0      FREEZE  RW      While 1, the five counters hold and events are not counted
+1      CLEAR   W       Writing 1 clears all five counters. Reads 0
+31:2           RO      Read as 0, ignored on write
+=====  ======  ======  ===============================================================
+
+COUNTERS lives in the core domain like the counters themselves. It is reached through
+the handshake with the same wait states as they are, and an access while CORE_READY is
+low is answered ERROR and changes nothing. The rules below each have a test in the
+bench.
+
+* FREEZE is 0 after the core reset. A fabric reset alone leaves it as it was.
+* Every write sets FREEZE to bit 0 of its data. The new value holds from the edge at
+  which the core side takes the write, so an event at that edge is still counted unless
+  FREEZE was already 1.
+* CLEAR takes effect at the edge at which the core side takes the write, and an event at
+  that edge is not counted.
+* 0b11 clears and freezes, so all five read 0 until FREEZE is written 0. 0b10 clears and
+  unfreezes, and 0b01 freezes without clearing.
+* A counter read returns its value at the moment the core side takes the request. While
+  FREEZE is 1 that is the frozen value, however many events have passed since.
+* A read of COUNTERS returns FREEZE in bit 0 and 0 in every other bit.
 
 Job table entry
 ~~~~~~~~~~~~~~~
@@ -338,8 +375,9 @@ synchronisers and act synchronously. trst_n acts asynchronously on the TAP.
 Reset          Minimum length            Clears
 =============  ========================  =================================================
 rst_core_n     8 clk_core cycles         Every valid bit, the pipeline, bitmap check, job
-                                         table port, counters, MBIST controller and status,
-                                         core side of the handshake, then initialisation
+                                         table port, counters and COUNTERS.FREEZE, MBIST
+                                         controller and status, core side of the
+                                         handshake, then initialisation
 rst_fabric_n   4 clk_fabric cycles       AHB slave, fabric side of the handshake
 trst_n         1 tck cycle (20 ns)       TAP controller (to Test-Logic-Reset), instruction
                                          (IDCODE), test mode flag, RUNBIST request

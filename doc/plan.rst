@@ -684,6 +684,103 @@ Scan stitching share of routed wire       4.91%                  at most 4.5%
 Flow's final report against sign-off      -7.5 against +10.1 ps  within 2 ps
 ========================================  =====================  =====================
 
+Release 1.2: counter freeze and clear
+-------------------------------------
+
+Release 1.2 adds the COUNTERS register, so that software can freeze the five event
+counters, read them as one set and clear them without a core reset (interface
+specification, Registers). It comes after release 1.1 was signed off at both levels, so
+we make it as a functional ECO on the routed top and leave the rest of the signed-off
+layout as it is. The stage does not change.
+
+Base and patch
+~~~~~~~~~~~~~~
+
+The base stays release 1.1. Its RTL in ``rtl/`` is the locked copy, and its flow and
+constraints stay as they were when the change was asked for, so that make rebuilds the
+same routed top. The RTL, bench and reference model of release 1.2 are a patch in
+``eco/``, which ``make -f flow/patch.mk patch-source`` applies exactly to a copy under
+``build/eco/source``. The patch touches three modules:
+
+=========================  ==============================================================
+Module                     Change
+=========================  ==============================================================
+duckweed_core_control      Decodes COUNTERS at word 9, holds FREEZE, makes the clear pulse
+                           at the edge that takes a write with bit 1 set, and reads FREEZE
+                           back in bit 0
+duckweed_event_counters    Each counter clears on the pulse ahead of its event and holds
+                           while FREEZE is set
+duckweed_ahb_slave         Passes 0x024 to the core, and answers ID with 0x4457_0101
+=========================  ==============================================================
+
+The clear pulse is decoded from the request that the core takes, so it reaches the 160
+counter flops within the cycle, like the TABLE write's clear. Its clk_fabric payload is
+timed by the crossing bound of one core period (timing constraints, Exceptions). FREEZE
+is one flop on the core reset. Its value counts from the edge after the write, so an
+event at the write's own edge is counted unless FREEZE was already set. At each edge a
+counter first clears on the pulse, whatever FREEZE says, then holds if FREEZE is set,
+and only then counts its event.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The patch is laid into the routed top by ``flow/patch.mk``, one saved database a step:
+
+=============  ==========================================================================
+Step           Work
+=============  ==========================================================================
+1_synth        The patched RTL through the base's own synthesis script and settings
+10_cones       The registers whose next state changed, found by a SAT sweep of both
+               syntheses, get the patched synthesis' fan-in cones as new cells named
+               ``eco_*``. The old cones that then drive nothing are swept. The patched
+               database is proved equal to the patched synthesis at every register,
+               clock-gate enable, macro pin and output before it is written.
+11_place       New cells into free sites with every start cell locked. A new flop joins
+               the chain link between two flops of the nearest ungated clk_core leaf that
+               it lengthens least, and that leaf's clock
+12_route       The changed nets routed, every other wire kept
+13, 14         Two rounds of repair on the patch's own cells and nets, each against the
+               extracted parasitics of the round before, with every start cell and
+               untouched start net held, then a route of what changed
+final          Fill, extraction, views and timing, by the base's own finish steps
+=============  ==========================================================================
+
+A start cell never moves. Repair may size and buffer only the patch's cells and the
+start nets that the patch itself changed, except clock nets and nets of over 50 pins,
+which stay as the start built them. A new flop needs no lockup latch, since it sits
+between two flops of its own tree branch. Its chain grows by one and inverts once more
+from it on, so the chain map is written again from the ECO's database, and the shift
+and whole-netlist simulations run on the ECO's netlist.
+
+Planned size
+~~~~~~~~~~~~
+
+The size comes from the patched synthesis against the base's, before any layout. Of
+17,820 endpoints, 164 registers changed their next state: the 160 counter bits,
+``register_response_read_data[0]`` and ``register_response_error`` in the core, and
+``ahb_hrdata[0]`` and ``ahb_hresp`` in the fabric domain. FREEZE is the one new
+register. Their cones hold 864 cells (229 of them inverters, since a flop gives its
+value only inverted), and they replace 552 cells of the old cones. The patch touches 424
+start nets and adds 864 nets of its own.
+
+We plan for repair to add at most 15% to the copied cells, and for the router to redraw
+the touched start nets, the nets around them that it must move, and no more than half as
+many again. The sign-off configuration of the ECO holds these bounds as goals on the
+frozen check's figures:
+
+=====================  ===========  ==================================================
+Figure                 Bound        From
+=====================  ===========  ==================================================
+cells_added            at most 995  864 cone cells and 15% for repair
+cells_removed          552          the sweep of the old cones
+cells_moved            0            no start cell moves
+cells_resized          0            no start cell is sized
+nets_rerouted          at most 2,000  552 swept nets, 424 touched, and as many again
+=====================  ===========  ==================================================
+
+The cell count of the block grows by 313, and the top's cell area by the difference of
+the two cones.
+
 Verification
 ------------
 
