@@ -1,0 +1,162 @@
+# Functional patch: new cells into free sites, new flops onto a chain and a clock leaf
+
+source [file dirname [info script]]/route_common.tcl
+
+read_db $build_dir/10_cones.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Patch cells
+# The cone step names every cell it adds with the patch prefix, except a new register,
+# which keeps the name that synthesis gave it.
+set prefix eco_
+set channel [open $build_dir/10_cones.rpt]
+set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} [read $channel]] {set name}]
+close $channel
+proc patch_cell {inst} {
+  return [expr {[string match $::prefix* [$inst getName]] || [string map {\\ ""} [$inst getName]] in $::new_registers}]
+}
+
+# Legalisation with every start cell locked
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {![patch_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/11_place_placement.rpt
+
+# Ungated clk_core leaves
+# A leaf qualifies when buffers alone lead from the clk_core port to it, with an even
+# number of inversions. The registers of the patch are clocked by clk_core without a
+# gate, which the cone step has checked against the patched synthesis.
+proc ungated_leaf {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk_core" && !$inverted}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      BUF* - HB* {set net [[$inst findITerm A] getNet]}
+      INV* {
+        set inverted [expr {!$inverted}]
+        set net [[$inst findITerm A] getNet]
+      }
+      default {return 0}
+    }
+  }
+  return 0
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set leaf_of [dict create]
+set ungated_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [patch_cell $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $leaf_of $name]} {
+    dict set leaf_of $name [ungated_leaf $net]
+  }
+  if {[dict get $leaf_of $name]} {
+    lappend ungated_flops $inst
+  }
+}
+puts "Flops on ungated clk_core leaves: [llength $ungated_flops]"
+
+# New flops
+# Each takes the clock leaf of the nearest flop on an ungated clk_core leaf, and goes
+# into the chain link between two such flops (one's QN straight to the next's SI) that it
+# lengthens least, taking the next flop's scan enable. No lockup latch is needed there,
+# since all three share one ungated branch of the tree.
+set channel [open $build_dir/10_cones.nets]
+set touched [split [string trim [read $channel]] \n]
+close $channel
+set report [open $report_dir/11_place_scan.rpt w]
+foreach name $new_registers {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    set flop [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  if {$flop eq "NULL"} {
+    error "new register $name not in the database"
+  }
+
+  set nearest ""
+  foreach other $ungated_flops {
+    set length [distance $flop $other]
+    if {$nearest eq "" || $length < $nearest_length} {
+      set nearest $other
+      set nearest_length $length
+    }
+  }
+  set clock_net [[$nearest findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $clock_net
+
+  set best ""
+  foreach next $ungated_flops {
+    set scan_net [[$next findITerm SI] getNet]
+    if {$scan_net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $scan_net]
+    if {$driver eq "" || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+      continue
+    }
+    set previous [$driver getInst]
+    if {$previous ni $ungated_flops} {
+      continue
+    }
+    set added [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
+    if {$best eq "" || $added < $best_added} {
+      set best [list $previous $next]
+      set best_added $added
+    }
+  }
+  if {$best eq ""} {
+    error "no chain link between ungated clk_core flops for $name"
+  }
+  lassign $best previous next
+  set scan_net [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$flop findITerm SI] connect $scan_net
+  set output [[$flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${prefix}scan_[llength [$block getNets]]]
+    [$flop findITerm QN] connect $output
+  }
+  [$next findITerm SI] connect $output
+  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  lappend touched [$clock_net getName] [$scan_net getName] [$output getName] [[[$next findITerm SE] getNet] getName]
+  puts $report [format "%s clock %s scan %s -> %s -> %s, %.1f um longer" $name [$clock_net getName] \
+    [$previous getName] $name [$next getName] [expr {double($best_added) / $dbu}]]
+}
+close $report
+puts [exec cat $report_dir/11_place_scan.rpt]
+
+connect_supply
+set channel [open $build_dir/11_place.nets w]
+puts $channel [join [lsort -unique $touched] \n]
+close $channel
+save_checkpoint 11_place

@@ -1,0 +1,204 @@
+# Functional patch: repair of the patch's own cells and nets, then a route of what changed
+
+source [file dirname [info script]]/route_common.tcl
+
+# Rounds
+# Round 0 routes the placed patch as it stands. Rounds 1 and 2 each repair it against
+# the extracted parasitics of the round before and route what the repair changed.
+set round $::env(PATCH_ROUND)
+set source [lindex {11_place 12_route 13_repair} $round]
+set target [lindex {12_route 13_repair 14_repair} $round]
+open_routed_checkpoint $source
+set block [ord::get_db_block]
+set prefix eco_
+
+# Nets that the patch touched before this round, and the new register cells
+set channel [open $build_dir/$source.nets]
+set touched [dict create]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name ne ""} {
+    dict set touched $name 1
+  }
+}
+close $channel
+set channel [open $build_dir/10_cones.rpt]
+set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} [read $channel]] {set name}]
+close $channel
+proc patch_cell {inst} {
+  return [expr {[string match $::prefix* [$inst getName]] || [string map {\\ ""} [$inst getName]] in $::new_registers}]
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Incremental global route
+# The router follows the netlist's changes from here on. Changes made in earlier sessions
+# are shown to it by taking one pin of each such net off and back on.
+global_route -start_incremental
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+if {$round > 0} {
+  foreach corner [string tolower $::env(CORNERS)] {
+    read_spef -corner $corner $build_dir/$source.spef
+  }
+  read_constraints_after_tree
+  report_routed_step ${target}_routed
+
+  # Start cells and untouched start nets held
+  # Repair may size, buffer and add hold cells only on the patch's cells and on the nets
+  # that the patch changed, so that no start cell moves and the rest keeps its routes.
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![patch_cell $inst] && ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      lappend held_cells [get_cells -quiet [$inst getName]]
+    }
+  }
+  # A clock net, or a start net of over 50 pins such as a scan enable's, stays held
+  # even where the patch added a pin to it, so that the tree keeps its cells and a new
+  # flop's clock and scan enable come from the leaf and buffer that the start gave them.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match $prefix* [$net getName]]} {
+      continue
+    }
+    set clock 0
+    set patch_pin 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+        set clock 1
+      }
+      if {[patch_cell [$iterm getInst]]} {
+        set patch_pin 1
+      }
+    }
+    set free [expr {[dict exists $touched [$net getName]] || $patch_pin}]
+    if {!$free || $clock || [llength [$net getITerms]] > 50} {
+      lappend held_nets [get_nets -quiet [$net getName]]
+    }
+  }
+  set_dont_touch $held_cells
+  set_dont_touch $held_nets
+  puts "Held: [llength $held_cells] start cells, [llength $held_nets] start nets"
+
+  # Repair
+  # The patch's nets carry the margins of the timing ECO rounds. The hold margin is one
+  # picosecond, since every path of the start database met hold and any left inside a
+  # margin would only gain cells on held nets that repair cannot touch.
+  repair_design_in_every_mode -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  if {$::env(TAP_MODE)} {
+    repair_setup_in_tap_mode $::env(ECO_SETUP_MARGIN)
+  }
+  repair_hold_in_every_mode 1
+  unset_dont_touch $held_cells
+  unset_dont_touch $held_nets
+
+  # Cells from the repair take the patch's prefix
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $places_before [$inst getName]] && ![patch_cell $inst]} {
+      $inst rename $prefix[$inst getName]
+      incr renamed
+    }
+  }
+  puts "Repair cells: $renamed"
+}
+
+# Legalisation of the patch's cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {![patch_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/${target}_placement.rpt
+connect_supply
+
+# Wires of changed nets
+# A net that the patch touched before this round, or whose pins changed in it, or whose
+# cells moved or were resized, loses its detailed wires, and so does every net that has
+# none.
+set changed $touched
+set pins_after [net_pins $block]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed [$net getName] 1
+  }
+}
+set cleared 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset changed $name
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "Patch round $round: [dict size $changed] nets to route, $cleared of them cleared"
+
+global_route -end_incremental -congestion_report_file $report_dir/${target}_congestion.rpt
+set drc_report $report_dir/${target}_drc.rpt
+set markers [regexp -all -line {^\s*violation type:} [route_changed_nets $drc_report]]
+
+set channel [open $report_dir/$target.rpt w]
+puts $channel [format "%-22s %d" nets_routed [dict size $changed]]
+puts $channel [format "%-22s %d" router_markers $markers]
+close $channel
+puts [exec cat $report_dir/$target.rpt]
+if {$markers > 0} {
+  write_db $build_dir/${target}_markers.odb
+  error "the patch's route left $markers markers (see $drc_report)"
+}
+
+# Nothing is left for the next round to route
+set channel [open $build_dir/$target.nets w]
+close $channel
+save_checkpoint $target
