@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks run on every landing: bench, mutants, early sign-off and the stage through global placement
+# Checks run on every landing: bench, mutants, the patch's bench, early sign-off and the stage through global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +27,8 @@ check() {
 
 # Sign-off on the sources
 check top_function signoff run signoff/duckweed.toml -j "$threads" -D build="$out" --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+check eco_source make -f flow/patch.mk patch-source
+check eco_function signoff run signoff/duckweed_eco.toml -j "$threads" -D build="$out" --only lock,design,bench --out "$out/signoff_eco"
 check stage_function signoff run signoff/duckweed_stage.toml -j "$threads" -D build="$out" --only lock,design --out "$out/signoff_stage"
 
 # Stage through placement and its abstract, then its constraints, taps and floorplan
