@@ -22,7 +22,7 @@ endef
 
 .PHONY: patch patch-source patch-synth patch-except patch-views patch-timing patch-times
 
-patch: $(PATCH_OUT)/final.gds patch-views patch-timing $(PATCH_OUT)/reports/final.png
+patch: $(PATCH_OUT)/final.gds patch-views patch-timing $(PATCH_OUT)/reports/final.png $(PATCH_OUT)/reports/patch_cells.png
 patch-source: $(PATCH_SOURCE)/applied
 patch-synth: $(PATCH_OUT)/1_synth.v
 
@@ -64,20 +64,21 @@ patch-except: $(PATCH_OUT)/10_cones.except.toml
 	cp $< signoff/duckweed_eco.except.toml
 
 # Placement, scan and clock of the new cells
-$(PATCH_OUT)/11_place.odb $(PATCH_OUT)/11_place.nets &: $(PATCH_OUT)/10_cones.odb $(PATCH_OUT)/10_cones.nets $(FLOW_DIR)/patch_place.tcl
+$(PATCH_OUT)/11_place.odb $(PATCH_OUT)/11_place.nets &: $(PATCH_OUT)/10_cones.odb $(PATCH_OUT)/10_cones.nets $(FLOW_DIR)/patch_place.tcl \
+    $(FLOW_DIR)/patch_common.tcl
 	$(call patch_step,11_place,$(PATCH_OPENROAD) $(FLOW_DIR)/patch_place.tcl)
 
 # Route, then two rounds of repair and route, each against the round before extracted
-$(PATCH_OUT)/12_route.odb $(PATCH_OUT)/12_route.nets &: $(PATCH_OUT)/11_place.odb $(PATCH_OUT)/11_place.nets $(FLOW_DIR)/patch_round.tcl
+$(PATCH_OUT)/12_route.odb $(PATCH_OUT)/12_route.nets &: $(PATCH_OUT)/11_place.odb $(PATCH_OUT)/11_place.nets $(FLOW_DIR)/patch_round.tcl $(FLOW_DIR)/patch_common.tcl
 	$(call patch_step,12_route,$(PATCH_ENV) PATCH_ROUND=0 $(OPENROAD) $(FLOW_DIR)/patch_round.tcl)
 
 $(PATCH_OUT)/%.spef: $(PATCH_OUT)/%.odb $(FLOW_DIR)/extract.tcl
 	$(call patch_step,$*_extract,$(PATCH_ENV) EXTRACT_SOURCE=$* $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 
-$(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.nets &: $(PATCH_OUT)/12_route.odb $(PATCH_OUT)/12_route.spef $(FLOW_DIR)/patch_round.tcl
+$(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.nets &: $(PATCH_OUT)/12_route.odb $(PATCH_OUT)/12_route.spef $(FLOW_DIR)/patch_round.tcl $(FLOW_DIR)/patch_common.tcl
 	$(call patch_step,13_repair,$(PATCH_ENV) PATCH_ROUND=1 $(OPENROAD) $(FLOW_DIR)/patch_round.tcl)
 
-$(PATCH_OUT)/14_repair.odb $(PATCH_OUT)/14_repair.nets &: $(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.spef $(FLOW_DIR)/patch_round.tcl
+$(PATCH_OUT)/14_repair.odb $(PATCH_OUT)/14_repair.nets &: $(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.spef $(FLOW_DIR)/patch_round.tcl $(FLOW_DIR)/patch_common.tcl
 	$(call patch_step,14_repair,$(PATCH_ENV) PATCH_ROUND=2 $(OPENROAD) $(FLOW_DIR)/patch_round.tcl)
 
 # Fill, extraction and the final views, by the base's own steps
@@ -121,6 +122,14 @@ $(PATCH_OUT)/reports/final_%.rpt: $(PATCH_OUT)/final.odb $(PATCH_OUT)/final.spef
 $(PATCH_OUT)/reports/final.png: $(PATCH_OUT)/final.gds $(FLOW_DIR)/picture.py
 	$(call patch_step,final_image,env PICTURE_GDS=$(PATCH_OUT)/final.gds PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) \
 	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/picture.py)
+
+$(PATCH_OUT)/reports/patch_cells.png: $(PATCH_OUT)/final.odb $(BASE)/final.odb $(PATCH_OUT)/10_cones.rpt $(FLOW_DIR)/patch_boxes.py \
+    $(FLOW_DIR)/patch_picture.py
+	$(call patch_step,patch_boxes,env PICTURE_DATABASE=$(PATCH_OUT)/final.odb PICTURE_START_DATABASE=$(BASE)/final.odb \
+	  PATCH_REPORT=$(PATCH_OUT)/10_cones.rpt PICTURE_BOXES=$(PATCH_OUT)/reports/patch_cells.txt \
+	  openroad -python -no_splash -exit $(FLOW_DIR)/patch_boxes.py)
+	$(call patch_step,patch_picture,env PICTURE_BOXES=$(PATCH_OUT)/reports/patch_cells.txt PICTURE=$@ PICTURE_WIDTH=1000 \
+	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/patch_picture.py)
 
 patch-times:
 	@for step in 1_synth 10_cones 11_place 12_route 12_route_extract 13_repair 13_repair_extract 14_repair final gds views_lef \

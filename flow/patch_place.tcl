@@ -1,36 +1,13 @@
 # Functional patch: new cells into free sites, new flops onto a chain and a clock leaf
 
-source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/patch_common.tcl
 
 read_db $build_dir/10_cones.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Patch cells
-# The cone step names every cell it adds with the patch prefix, except a new register,
-# which keeps the name that synthesis gave it.
-set prefix eco_
-set channel [open $build_dir/10_cones.rpt]
-set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} [read $channel]] {set name}]
-close $channel
-proc patch_cell {inst} {
-  return [expr {[string match $::prefix* [$inst getName]] || [string map {\\ ""} [$inst getName]] in $::new_registers}]
-}
-
-# Legalisation with every start cell locked
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {![patch_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name $report_dir/11_place_placement.rpt
+legalise_patch_cells $report_dir/11_place_placement.rpt
 
 # Ungated clk_core leaves
 # A leaf qualifies when buffers alone lead from the clk_core port to it, with an even

@@ -1,6 +1,6 @@
 # Functional patch: repair of the patch's own cells and nets, then a route of what changed
 
-source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/patch_common.tcl
 
 # Rounds
 # Round 0 routes the placed patch as it stands. Rounds 1 and 2 each repair it against
@@ -10,9 +10,8 @@ set source [lindex {11_place 12_route 13_repair} $round]
 set target [lindex {12_route 13_repair 14_repair} $round]
 open_routed_checkpoint $source
 set block [ord::get_db_block]
-set prefix eco_
 
-# Nets that the patch touched before this round, and the new register cells
+# Nets that the patch touched before this round
 set channel [open $build_dir/$source.nets]
 set touched [dict create]
 foreach name [split [string trim [read $channel]] \n] {
@@ -21,13 +20,6 @@ foreach name [split [string trim [read $channel]] \n] {
   }
 }
 close $channel
-set channel [open $build_dir/10_cones.rpt]
-set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} [read $channel]] {set name}]
-close $channel
-proc patch_cell {inst} {
-  return [expr {[string match $::prefix* [$inst getName]] || [string map {\\ ""} [$inst getName]] in $::new_registers}]
-}
-
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -46,18 +38,37 @@ foreach inst [$block getInsts] {
 }
 
 # Incremental global route
-# The router follows the netlist's changes from here on. Changes made in earlier sessions
-# are shown to it by taking one pin of each such net off and back on.
+# The router follows the netlist's changes from here on, and learns of a net only
+# through this session's own changes: taking a pin off and on again did not show it one.
+# So each net that earlier steps changed is made again under its own name, with its pins,
+# type and rule, and gets new guides. A port's net keeps its guides and loses only its
+# wires, which is right only where the patch took pins off it and added none.
 global_route -start_incremental
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {[llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[patch_cell [$iterm getInst]]} {
+        error "port net $name has a pin of the patch's cell [[$iterm getInst] getName]"
+      }
+    }
+    continue
+  }
+  set pins [lmap iterm [$net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach pin $pins {
+    lassign $pin inst terminal
+    [$inst findITerm $terminal] connect $net
   }
 }
 
@@ -129,18 +140,7 @@ if {$round > 0} {
 }
 
 # Legalisation of the patch's cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {![patch_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name $report_dir/${target}_placement.rpt
+legalise_patch_cells $report_dir/${target}_placement.rpt
 connect_supply
 
 # Wires of changed nets
@@ -184,18 +184,31 @@ foreach name [dict keys $changed] {
 }
 puts "Patch round $round: [dict size $changed] nets to route, $cleared of them cleared"
 
+# A repair that changed nothing leaves the routes as they are
 global_route -end_incremental -congestion_report_file $report_dir/${target}_congestion.rpt
 set drc_report $report_dir/${target}_drc.rpt
-set markers [regexp -all -line {^\s*violation type:} [route_changed_nets $drc_report]]
+set markers 0
+if {[dict size $changed]} {
+  set markers [regexp -all -line {^\s*violation type:} [route_changed_nets $drc_report]]
+}
+
+# Nets left without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
 
 set channel [open $report_dir/$target.rpt w]
 puts $channel [format "%-22s %d" nets_routed [dict size $changed]]
+puts $channel [format "%-22s %d" nets_without_wires [llength $open_nets]]
 puts $channel [format "%-22s %d" router_markers $markers]
 close $channel
 puts [exec cat $report_dir/$target.rpt]
-if {$markers > 0} {
+if {$markers > 0 || [llength $open_nets]} {
   write_db $build_dir/${target}_markers.odb
-  error "the patch's route left $markers markers (see $drc_report)"
+  error "the patch's route left $markers markers (see $drc_report) and [llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]"
 }
 
 # Nothing is left for the next round to route
