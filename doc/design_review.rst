@@ -218,7 +218,8 @@ design specification's section on release 1.2, and worked cases through them.
      - The bound on rerouted nets did not follow from the plan's own figures.
      - Low
      - The plan derives it from the swept and touched nets and states the router's share
-       (design specification, Release 1.2, Planned size).
+       (design specification, Release 1.2, Planned size). The trial layout then showed
+       that the figure also counts the patch's 864 new nets, which the bound now adds.
      - The ECO's goals check
    * - E9
      - The new register's exception might not match its flattened name.

@@ -763,23 +763,27 @@ register. Their cones hold 864 cells (229 of them inverters, since a flop gives 
 value only inverted), and they replace 552 cells of the old cones. The patch touches 424
 start nets and adds 864 nets of its own.
 
-We plan for repair to add at most 15% to the copied cells, and for the router to redraw
-the touched start nets, the nets around them that it must move, and no more than half as
-many again. The sign-off configuration of the ECO holds these bounds as goals on the
-frozen check's figures:
+We plan for repair to add at most 15% to the copied cells. The frozen check counts as
+rerouted every net whose wires differ from the start's, so a swept net counts, and so
+does each of the patch's own new nets. The 552 swept nets and the 424 touched ones make
+976, we allow one in eight more for nets that the router must redraw beside them, such
+as those cut on their own pins (record "ECO route: wires cut on their own pins"), and
+the 864 new nets come on top. The first plan left the new nets out, and the trial
+layout on release 1.1's build showed that the figure counts them. The sign-off
+configuration of the ECO holds these bounds as goals on the frozen check's figures:
 
-=====================  ===========  ==================================================
-Figure                 Bound        From
-=====================  ===========  ==================================================
-cells_added            at most 995  864 cone cells and 15% for repair
-cells_removed          552          the sweep of the old cones
-cells_moved            0            no start cell moves
-cells_resized          0            no start cell is sized
-nets_rerouted          at most 2,000  552 swept nets, 424 touched, and as many again
-=====================  ===========  ==================================================
+=====================  ==============  ==================================================
+Figure                 Bound           From
+=====================  ==============  ==================================================
+cells_added            at most 995     864 cone cells and 15% for repair
+cells_removed          at most 552     the sweep of the old cones
+cells_moved            0               no start cell moves
+cells_resized          0               no start cell is sized
+nets_rerouted          at most 1,960   552 swept, 424 touched, one in eight more, 864 new
+=====================  ==============  ==================================================
 
-The cell count of the block grows by 313, and the top's cell area by the difference of
-the two cones.
+The cell count of the block grows by 313 before repair, and by at most 444 with it,
+and the top's cell area by the difference of the two cones.
 
 Verification
 ------------
