@@ -145,15 +145,20 @@ The patterns change it only while clk_core and clk_fabric are stopped.
 Clocks and resets
 -----------------
 
-clk_core, clk_fabric and tck are mutually asynchronous in functional operation, and the
-block assumes no relationship between them. In shift and capture the tester drives
-clk_core and clk_fabric from one timing generator.
+clk_core, clk_fabric and tck are mutually asynchronous in functional operation. The
+register handshake is correct at any clk_core period of 941.18 ps or more together with
+any clk_fabric period of 2 ns or more, in any phase, provided that each reset meets both
+of its minimum lengths below. In shift and capture the tester drives clk_core and
+clk_fabric from one timing generator.
 
 ==========  ==========  ===============  ================  ==============================
 Clock       Functional  Shift, capture   Reset             Minimum reset length
 ==========  ==========  ===============  ================  ==============================
-clk_core    941.18 ps   10 ns            ``rst_core_n``    8 clk_core cycles
-clk_fabric  2 ns        10 ns            ``rst_fabric_n``  4 clk_fabric cycles
+clk_core    941.18 ps   10 ns            ``rst_core_n``    8 clk_core cycles, and 3
+                                                           clk_fabric cycles
+clk_fabric  2 ns        10 ns            ``rst_fabric_n``  4 clk_fabric cycles, and 2
+                                                           clk_fabric plus 3 clk_core
+                                                           cycles
 tck         20 ns       20 ns            ``trst_n``        1 tck cycle (20 ns)
 ==========  ==========  ===============  ================  ==============================
 
@@ -281,7 +286,7 @@ ERROR and leaves the entry unchanged. To give a slot to another job, or to a new
 generation of the same job, software disables the old entry, clears the slot, and then
 enables the new entry, in that order. The interface specification, section Slot clear
 and reprogramming a slot, explains what goes wrong in any other order. The counters wrap
-at 32 bits and are cleared only by a core reset.
+at 32 bits and are cleared by a core reset and by a COUNTERS write with CLEAR set.
 
 Power bumps and rails
 ---------------------

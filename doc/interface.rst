@@ -13,7 +13,9 @@ The block never drops a pass and never stalls its output.
 This document says what is seen at the ports and registers. The plan of record
 (the Duckweed-INA design specification) says how it is built. Sizes follow the package
 constant ``LANES`` (lanes per stage, 8 in this design), so a pass holds ``4 x LANES`` = 32
-elements and the PHV is ``32 x 4 x LANES + 96`` = 1,120 bits wide.
+elements and the PHV is ``32 x 4 x LANES + 96`` = 1,120 bits wide. The metadata starts at
+bit ``128 x LANES``, a pass carries 1 to ``4 x LANES`` valid elements, and the RUNBIST
+register is ``2 x LANES + 4`` bits long. The figures below are those at ``LANES`` = 8.
 
 Ports of ``duckweed``
 ---------------------
@@ -106,8 +108,8 @@ cycle after it arrives.
 Pass format
 -----------
 
-Element ``i`` (0 to 31) occupies PHV bits ``[32i+31:32i]``. The 96 metadata bits start at
-bit 1,024. The table gives each field's offset from bit 1,024.
+Element ``i`` (0 to ``4 x LANES - 1``) occupies PHV bits ``[32i+31:32i]``. The 96 metadata
+bits start at bit ``128 x LANES``, 1,024. The table gives each field's offset from there.
 
 ============  ======  ====  =====================================================
 Field         Offset  Bits  Meaning
@@ -119,7 +121,7 @@ slot          3       5     Aggregation slot, 0 to 31
 worker        8       5     Worker index
 job           13      6     Job table index
 generation    19      5     Must equal the job entry's generation
-elements      24      6     Valid elements in this pass, 1 to 32
+elements      24      6     Valid elements in this pass, 1 to 32 (``4 x LANES``)
 action        30      3     Written by the block (see Action codes)
 group         33      16    Written by the block with the job's multicast group
 opaque        49      47    Passed through unchanged
@@ -139,8 +141,10 @@ Code   Name               Meaning at the output
 1      CONSUMED           Contribution added. The elements are the worker's own.
 2      MULTICAST          Round complete. The valid elements are the new sums.
 3      UNICAST            Retransmission after completion. The valid elements are the stored sums.
-4      DUPLICATE          Retransmission before completion. No state changed.
-5      ERROR              Refused (see the aggregation rule). No state changed.
+4      DUPLICATE          Retransmission before completion. No state changed. The elements
+                          leave unchanged.
+5      ERROR              Refused (see the aggregation rule). No state changed. The elements
+                          leave unchanged.
 6      CONSUMED_FIRST     Internal. Leaves as CONSUMED.
 7      MULTICAST_FIRST    Internal. Leaves as MULTICAST.
 =====  =================  ====================================================================
@@ -187,7 +191,8 @@ entry ``j`` is read and the rule below is applied. The state is a pair of 32-bit
 and the sums ``sum[pass][pool][slot][0..31]``.
 
 1. The job is disabled, ``generation`` differs from the entry's, ``w`` is at or above the
-   entry's worker count, or ``elements`` is 0 or above 32: ERROR. No state changes.
+   entry's worker count, or ``elements`` is 0 or above ``4 x LANES``: ERROR. No state
+   changes.
 2. Bit ``w`` of ``bitmap[p]`` is already set, so this is a retransmission: UNICAST with the
    stored sums if ``flag[p]`` is set, else DUPLICATE. No state changes.
 3. Otherwise the pass is a new contribution. It is the first of its round when
@@ -254,9 +259,12 @@ sequence of single transfers.
 Address       Name         Access  Contents
 ============  ===========  ======  =============================================================
 0x000         ID           RO      0x4457_0101 (release 1.1: 0x4457_0100)
-0x004         STATUS       RO      Bit 0 CORE_READY, the synchronised core_ready
-0x008         SLOT_CLEAR   WO      Write bits [4:0] = slot to clear it. Reads return 0
-0x00C         TABLE        RW1C    Bit 0 CLEARED, set by every initialisation, write 1 to clear
+0x004         STATUS       RO      Bit 0 CORE_READY, the synchronised core_ready. Bits 31:1
+                                   read 0
+0x008         SLOT_CLEAR   WO      Write bits [4:0] = slot to clear it. Bits 31:5 are
+                                   ignored. Reads return 0
+0x00C         TABLE        RW1C    Bit 0 CLEARED, set by every initialisation, write 1 to
+                                   clear. Bits 31:1 read 0 and are ignored on write
 0x010         ACCEPTED     RO      Passes granted, 32 bits, wrapping
 0x014         MULTICAST    RO      Aggregation passes that left as MULTICAST
 0x018         UNICAST      RO      Aggregation passes that left as UNICAST
@@ -371,21 +379,30 @@ Resets
 Each clock has its own active-low reset. rst_core_n and rst_fabric_n pass through two-flop
 synchronisers and act synchronously. trst_n acts asynchronously on the TAP.
 
-=============  ========================  =================================================
-Reset          Minimum length            Clears
-=============  ========================  =================================================
-rst_core_n     8 clk_core cycles         Every valid bit, the pipeline, bitmap check, job
-                                         table port, counters and COUNTERS.FREEZE, MBIST
-                                         controller and status, core side of the
-                                         handshake, then initialisation
-rst_fabric_n   4 clk_fabric cycles       AHB slave, fabric side of the handshake
-trst_n         1 tck cycle (20 ns)       TAP controller (to Test-Logic-Reset), instruction
-                                         (IDCODE), test mode flag, RUNBIST request
-=============  ========================  =================================================
+=============  ==============================  ===========================================
+Reset          Minimum length                  Clears
+=============  ==============================  ===========================================
+rst_core_n     8 clk_core cycles, and          Every valid bit, the pipeline, bitmap check,
+               3 clk_fabric cycles             job table port, counters and
+                                               COUNTERS.FREEZE, MBIST controller and
+                                               status, core side of the handshake, then
+                                               initialisation
+rst_fabric_n   4 clk_fabric cycles, and        AHB slave, fabric side of the handshake
+               2 clk_fabric plus 3 clk_core
+               cycles
+trst_n         1 tck cycle (20 ns)             TAP controller (to Test-Logic-Reset),
+                                               instruction (IDCODE), test mode flag,
+                                               RUNBIST request
+=============  ==============================  ===========================================
 
 The minimum lengths cover the synchroniser, the reset register at each stage's south edge,
-and the handshake flops that the reset must clear. Holding TMS high for five tck cycles
-also reaches Test-Logic-Reset.
+and the handshake flops that the reset must clear. The length in the other clock lets the
+other side of the register handshake see the reset before the reset side serves a new
+access: the fabric side must see CORE_READY low before the initialisation ends, and the
+core must see a withdrawn request low before the slave loads the next address, each
+through a two-flop synchroniser that may take one edge more when it resolves late. At the
+rated clocks the first figure of each pair is the longer. Holding TMS high for five tck
+cycles also reaches Test-Logic-Reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -398,12 +415,13 @@ accepted up to edge R that has not yet left is discarded and never appears on
 
 When the synchronised reset is released, the initialisation clears all 64 bitmap words,
 all 64 job entries and all 128 completion flags, and sets TABLE.CLEARED. It takes 64
-clk_core cycles. Then core_ready rises and both readys rise. The first pass may be
-accepted at the first edge at which a ready is high.
+clk_core cycles. Then core_ready rises and both readys rise. The first pass can be
+accepted at the 67th clk_core rising edge after the first one that follows rst_core_n
+rising.
 
-On the fabric side, CORE_READY falls within three clk_fabric cycles. An access still
-waiting for the core when that happens ends with ERROR. Core-domain accesses are answered
-ERROR until CORE_READY is high again.
+On the fabric side, CORE_READY reads 0 within three clk_fabric cycles after edge R. An
+access still waiting for the core when that happens ends with ERROR. Core-domain accesses
+are answered ERROR until CORE_READY is high again.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -445,7 +463,8 @@ One run takes 7 x 10 x 128 = 8,960 operation cycles.
 
 The run is started from the TAP. While RUNBIST is the current instruction and the TAP
 controller is in Run-Test/Idle, the RUNBIST request is high. When the synchronised request
-rises, both readys and core_ready fall. The march starts only after the last accepted pass
+rises, both readys and core_ready fall: the readys are loaded low at the third clk_core
+rising edge after the tck edge that enters Run-Test/Idle. The march starts only after the last accepted pass
 has left the output stage, 18 cycles later, and takes 8,961 cycles, one more than its
 operations for the broadcast registers. The controller then waits 16 cycles, so that the
 compares of the last reads can reach it through the stages' south-edge registers, and
@@ -459,7 +478,17 @@ before the run has ended abandons it, and done stays low. The fall crosses the t
 synchroniser and the core's mode register, and stops the controller at the fourth
 clk_core rising edge after it. A request that falls before the edge three cycles ahead of
 done's edge therefore abandons the run, and one that falls after that edge leaves done
-set. Software must reprogram the job table and clear the slots after every MBIST run.
+set. The first pass can then be accepted at the 65th clk_core rising edge after the edge
+that stops the controller when done was set, and at the 66th when the run was abandoned,
+since the controller then releases the memories one cycle later. Software must reprogram
+the job table and clear the slots after every MBIST run.
+
+A request that falls during the 18-cycle drain lets the drain finish, and the
+initialisation follows it. A request that rises again during that initialisation starts
+a new run once the initialisation ends, and the readys may be high for a few cycles in
+between. A core reset abandons a run. If the request is still high after the reset, the
+initialisation runs and a new run starts, and the readys stay low until the request
+falls.
 
 The status holds one sticky fail bit per macro, in the order of the RUNBIST register
 (see TAP). Sum memory ``m`` of stage ``k`` holds lanes 2m and 2m+1 of that stage.
@@ -508,6 +537,8 @@ the manufacturer field, needs the top to be synthesised and laid out again.
 
 The RUNBIST register captures 0 in every bit until the synchronised done is 1. From then on
 it captures done, go and the 18 fail bits, in the order below. Shifted-in data is ignored.
+At any ``LANES`` the register has ``2 x LANES + 4`` bits: stage ``k``'s sum memory ``m`` at bit
+``(LANES / 2) x k + m``, then the bitmap memory, the job table, go and done.
 
 ===  =====  ==============================================================  ==================
 Bit  Field  Macro instance or meaning                                       Cell

@@ -213,26 +213,27 @@ passes on either side of the bubble see the entry before or after the access.
 Units and memories
 ------------------
 
-The MBIST index is the position of the memory's fail bit in the MBIST status.
+The MBIST index is the position of the memory's fail bit in the MBIST status, 16 and 17
+for the bitmap memory and the job table at ``LANES`` = 8.
 
-======================================  =====  =========================================  =====
+======================================  =====  =========================================  =====================
 Unit                                    Level  Memory                                     MBIST
-======================================  =====  =========================================  =====
+======================================  =====  =========================================  =====================
 Input registers, arbiter, bubbles       top
-Bitmap check, flags, forwarding         top    fakeregfile_64x64, 1R1W, word              16
+Bitmap check, flags, forwarding         top    fakeregfile_64x64, 1R1W, word              2 x LANES
                                                {pass, slot}, bits {pool 1, pool 0}
-Job table                               top    fakeram7_64x28, single port, entry         17
+Job table                               top    fakeram7_64x28, single port, entry         2 x LANES + 1
                                                {GEN, GRP, WC, EN}
 Initialisation                          top
 Output stage                            top
 Event counters                          top
 AHB-Lite slave                          top
 TAP, MBIST controller, reset sync       top
-Lane pair m of stage k                  stage  fakeregfile_128x64, 1R1W, word             4k+m
+Lane pair m of stage k                  stage  fakeregfile_128x64, 1R1W, word             (LANES / 2) x k + m
                                                {pass, pool, slot}, bits {lane 2m+1,
                                                lane 2m}
 PHV pipeline, rotation, bus register    stage
-======================================  =====  =========================================  =====
+======================================  =====  =========================================  =====================
 
 Every macro sits inside a wrapper that holds its MBIST collar and its test-mode bypass.
 The kit's fakeregfile and fakeram7_64x28 views come without a usable simulation model, so
