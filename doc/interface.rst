@@ -430,6 +430,15 @@ The AHB slave returns to idle with ``ahb_hreadyout`` high and OKAY. An access th
 had already taken is still made in the core, and its response is dropped. The core keeps
 processing passes.
 
+A write cut by the reset is made with its own data or not at all, whatever the master
+drives after rst_fabric_n falls. The slave takes a core-domain write's data at the first
+clk_fabric rising edge of its data phase, and raises the request to the core no earlier
+than the third, by which time a reset that fell before the first edge has reached the
+slave through its synchroniser. Only a fall within the synchroniser's setup and hold
+window at that first edge, with HWDATA changing at the same instant, can let the write
+take other data. Release 1.1 takes the data when it raises the request, so there a write
+right behind another core-domain access can be made with what an abandoned bus carries.
+
 rst_fabric_n acts through a two-flop synchroniser, so the slave leaves reset at edge F, the
 second rising edge of clk_fabric after rst_fabric_n rises. The master must start no
 transfer before edge F. Until then the slave is still in reset, so it ignores a transfer

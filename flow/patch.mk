@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 BASE := $(OUT)
 PATCH_OUT := $(BUILD_ROOT)/duckweed_eco
 PATCH_SOURCE := $(BUILD_ROOT)/eco/source
-PATCH_FILE := eco/counters.patch
+PATCH_FILE := eco/release_1_2.patch
 PATCH_RTL := $(addprefix $(PATCH_SOURCE)/,$(RTL_FILES))
 PATCH_ENV := env BUILD_DIR=$(PATCH_OUT) OUT_DIR=$(PATCH_OUT) BLOCK_DIR_duckweed_stage=$(BUILD_ROOT)/duckweed_stage/views
 PATCH_OPENROAD := $(PATCH_ENV) $(OPENROAD)
