@@ -690,9 +690,11 @@ Release 1.2: counter freeze and clear
 
 Release 1.2 adds the COUNTERS register, so that software can freeze the five event
 counters, read them as one set and clear them without a core reset (interface
-specification, Registers). It comes after release 1.1 was signed off at both levels, so
-we make it as a functional ECO on the routed top and leave the rest of the signed-off
-layout as it is. The stage does not change.
+specification, Registers). It also mends a defect of release 1.1's AHB slave, which can
+make a register write that a fabric reset cut with the data of the abandoned bus
+(interface specification, Fabric reset alone). It comes after release 1.1 was signed off
+at both levels, so we make it as a functional ECO on the routed top and leave the rest of
+the signed-off layout as it is. The stage does not change.
 
 Base and patch
 ~~~~~~~~~~~~~~
@@ -711,7 +713,9 @@ duckweed_core_control      Decodes COUNTERS at word 9, holds FREEZE, makes the c
                            back in bit 0
 duckweed_event_counters    Each counter clears on the pulse ahead of its event and holds
                            while FREEZE is set
-duckweed_ahb_slave         Passes 0x024 to the core, and answers ID with 0x4457_0101
+duckweed_ahb_slave         Passes 0x024 to the core, answers ID with 0x4457_0101, takes a
+                           core-domain write's data at the first edge of its data phase,
+                           and raises the request no earlier than the third
 =========================  ==============================================================
 
 The clear pulse is decoded from the request that the core takes, so it reaches the 160
@@ -721,6 +725,15 @@ is one flop on the core reset. Its value counts from the edge after the write, s
 event at the write's own edge is counted unless FREEZE was already set. At each edge a
 counter first clears on the pulse, whatever FREEZE says, then holds if FREEZE is set,
 and only then counts its event.
+
+Release 1.1's slave took the write data when it raised the request. A write right behind
+another core-domain access waits for the previous acknowledge to fall, and rst_fabric_n
+reaches the slave two edges late through its synchroniser, so in between the slave could
+raise the request with whatever the master, already in reset, drove on HWDATA. The
+patched slave counts the edges of the data phase in two clk_fabric flops. It takes the
+data at the first, and holds the request back until the third, by which time a reset
+that fell before the first edge has returned the slave to idle. A core-domain access
+takes two wait states more when the core is idle, and none more behind another access.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -736,9 +749,9 @@ Step           Work
                ``eco_*``. The old cones that then drive nothing are swept. The patched
                database is proved equal to the patched synthesis at every register,
                clock-gate enable, macro pin and output before it is written.
-11_place       New cells into free sites with every start cell locked. A new flop joins
-               the chain link between two flops of the nearest ungated clk_core leaf that
-               it lengthens least, and that leaf's clock
+11_place       New cells into free sites with every start cell locked. A new flop takes
+               the leaf of the nearest flop on an ungated leaf of its own clock, and joins
+               the chain link between two such flops that it lengthens least
 12_route       The changed nets routed, every other wire kept
 13, 14         Two rounds of repair on the patch's own cells and nets, each against the
                extracted parasitics of the round before, with every start cell and
@@ -749,7 +762,7 @@ final          Fill, extraction, views and timing, by the base's own finish step
 A start cell never moves. Repair may size and buffer only the patch's cells and the
 start nets that the patch itself changed, except clock nets and nets of over 50 pins,
 which stay as the start built them. A new flop needs no lockup latch, since it sits
-between two flops of its own tree branch. Its chain grows by one and inverts once more
+between two flops of its own clock's ungated tree. Its chain grows by one and inverts once more
 from it on, so the chain map is written again from the ECO's database, and the shift
 and whole-netlist simulations run on the ECO's netlist.
 

@@ -7,8 +7,13 @@ source [file dirname [info script]]/route_common.tcl
 # which keeps the name that synthesis gave it. Repair's cells take the prefix too.
 set prefix eco_
 set channel [open $build_dir/10_cones.rpt]
-set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} [read $channel]] {set name}]
+set cones_report [read $channel]
 close $channel
+set new_registers [lmap {match name} [regexp -all -inline -line {^new_register_cell (\S+)$} $cones_report] {set name}]
+set new_register_clocks [dict create]
+foreach {match name clock} [regexp -all -inline -line {^new_register_clock (\S+) (\S+)$} $cones_report] {
+  dict set new_register_clocks $name $clock
+}
 
 proc patch_cell {inst} {
   return [expr {[string match $::prefix* [$inst getName]] || [string map {\\ ""} [$inst getName]] in $::new_registers}]

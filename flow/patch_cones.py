@@ -429,15 +429,23 @@ def after_buffers(net_name):
         net_name = outputs[0]
 
 
+# New registers
+# Each must be clocked straight from clk_core or clk_fabric in the patched synthesis. The
+# place step hangs it on an ungated leaf of that clock.
 new_flops = {}
+new_clocks = {}
 for key in changed_registers:
     if key not in layout_registers:
         name = patch_registers[key]
+        clock = patch_synth.input_of.get(patch_synth.cells[name].get("CLK"))
+        if clock not in ("clk_core", "clk_fabric"):
+            fail(f"new register {name} is not clocked straight from clk_core or clk_fabric")
         master = database.findMaster("SDFHx1_ASAP7_75t_L")
         inst = odb.dbInst.create(block, master, name)
         if inst is None:
             fail(f"cannot create register {name}")
         new_flops[key] = inst
+        new_clocks[key] = clock
         created_cells.append(inst)
 
 
@@ -636,6 +644,7 @@ with open(report_file, "w") as channel:
         channel.write(f"changed {name}\n")
     for key, inst in sorted(new_flops.items()):
         channel.write(f"new_register_cell {plain(inst.getName())}\n")
+        channel.write(f"new_register_clock {plain(inst.getName())} {new_clocks[key]}\n")
     for kind in sorted(kinds):
         channel.write(f"added {kind} {kinds[kind]}\n")
     for kind in sorted(removed_kinds):

@@ -9,19 +9,22 @@ set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 legalise_patch_cells $report_dir/11_place_placement.rpt
 
-# Ungated clk_core leaves
-# A leaf qualifies when buffers alone lead from the clk_core port to it, with an even
-# number of inversions. The registers of the patch are clocked by clk_core without a
-# gate, which the cone step has checked against the patched synthesis.
+# Ungated leaves
+# A leaf qualifies when buffers alone lead from a clock port to it, with an even number
+# of inversions, and it belongs to that port. Each new register is clocked straight from
+# clk_core or clk_fabric, which the cone step has checked against the patched synthesis.
 proc ungated_leaf {net} {
   set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk_core" && !$inverted}]
+      if {$inverted} {
+        return ""
+      }
+      return [$bterm getName]
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
@@ -30,10 +33,10 @@ proc ungated_leaf {net} {
         set inverted [expr {!$inverted}]
         set net [[$inst findITerm A] getNet]
       }
-      default {return 0}
+      default {return ""}
     }
   }
-  return 0
+  return ""
 }
 
 proc distance {first second} {
@@ -43,7 +46,7 @@ proc distance {first second} {
 }
 
 set leaf_of [dict create]
-set ungated_flops {}
+set ungated_flops [dict create clk_core {} clk_fabric {}]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [patch_cell $inst]} {
     continue
@@ -56,17 +59,20 @@ foreach inst [$block getInsts] {
   if {![dict exists $leaf_of $name]} {
     dict set leaf_of $name [ungated_leaf $net]
   }
-  if {[dict get $leaf_of $name]} {
-    lappend ungated_flops $inst
+  set port [dict get $leaf_of $name]
+  if {[dict exists $ungated_flops $port]} {
+    dict lappend ungated_flops $port $inst
   }
 }
-puts "Flops on ungated clk_core leaves: [llength $ungated_flops]"
+dict for {port flops} $ungated_flops {
+  puts "Flops on ungated $port leaves: [llength $flops]"
+}
 
 # New flops
-# Each takes the clock leaf of the nearest flop on an ungated clk_core leaf, and goes
-# into the chain link between two such flops (one's QN straight to the next's SI) that it
-# lengthens least, taking the next flop's scan enable. No lockup latch is needed there,
-# since all three share one ungated branch of the tree.
+# Each takes the clock leaf of the nearest flop on an ungated leaf of its own clock, and
+# goes into the chain link between two such flops (one's QN straight to the next's SI)
+# that it lengthens least, taking the next flop's scan enable. No lockup latch is needed
+# there, since all three share one ungated tree of one clock.
 set channel [open $build_dir/10_cones.nets]
 set touched [split [string trim [read $channel]] \n]
 close $channel
@@ -79,9 +85,21 @@ foreach name $new_registers {
   if {$flop eq "NULL"} {
     error "new register $name not in the database"
   }
+  if {![dict exists $new_register_clocks $name]} {
+    error "no clock for new register $name in the cone step's report"
+  }
+  set port [dict get $new_register_clocks $name]
+  set candidates [dict get $ungated_flops $port]
+  if {![llength $candidates]} {
+    error "no flop on an ungated $port leaf for $name"
+  }
+  set candidate_set [dict create]
+  foreach other $candidates {
+    dict set candidate_set $other 1
+  }
 
   set nearest ""
-  foreach other $ungated_flops {
+  foreach other $candidates {
     set length [distance $flop $other]
     if {$nearest eq "" || $length < $nearest_length} {
       set nearest $other
@@ -92,7 +110,7 @@ foreach name $new_registers {
   [$flop findITerm CLK] connect $clock_net
 
   set best ""
-  foreach next $ungated_flops {
+  foreach next $candidates {
     set scan_net [[$next findITerm SI] getNet]
     if {$scan_net eq "NULL"} {
       continue
@@ -102,7 +120,7 @@ foreach name $new_registers {
       continue
     }
     set previous [$driver getInst]
-    if {$previous ni $ungated_flops} {
+    if {![dict exists $candidate_set $previous]} {
       continue
     }
     set added [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
@@ -112,7 +130,7 @@ foreach name $new_registers {
     }
   }
   if {$best eq ""} {
-    error "no chain link between ungated clk_core flops for $name"
+    error "no chain link between flops on ungated $port leaves for $name"
   }
   lassign $best previous next
   set scan_net [[$next findITerm SI] getNet]
