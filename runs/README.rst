@@ -55,6 +55,9 @@ counted before detailed routing.
    "eco_cut_pins, stage ECO rounds", "stage, final report", "+13.6", "0", "+4.3", "0", "0", "21,758", "3,385"
    "bench_survivors", "both, RTL bench", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "port_skew, release_1_1's top", "top, sign-off", "+18.4", "0", "+4.0", "0", "0", "32,443", "5,553"
+   "eco_counters, trial on release_1_1's build", "ECO top, sign-off", "not recorded", "0", "not recorded", "0", "0", "not recorded", "not recorded"
+   "eco_counters, base of 716cb85", "top, sign-off", "+18.4", "0", "+4.0", "0", "0", "32,431", "5,552"
+   "eco_counters", "ECO top, sign-off", "+18.3", "0", "+2.4", "0", "0", "32,743", "5,573"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five
