@@ -49,6 +49,11 @@ MBIST enable  ``mbist_enable`` in the MBIST           ``*mbist_enable$*``    ``m
               controller
 ============  ======================================  =====================  ============================
 
+scan_en is a port at both levels. It is held by case analysis in every mode but capture.
+In capture it is left free and takes the scan pins' 4 ns budget, so that its paths to
+every scan flop's SE pin and to every clock gate's test enable are timed at the scan
+clocks, and capture then times the shift paths as well.
+
 Resets in test modes
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -105,10 +110,12 @@ Output delay, minimum                              -12          -12
 
 Data ports are vec_*, bus_*, rst_n, stage_index and the MBIST broadcast inputs, and
 mbist_fail among the outputs. The same delays hold in shift and capture, where the paths are
-the same and the cycle is 10 ns. scan_en and test_mode are held by case analysis in every
-mode of the stage and carry no delay. The stage's sign-off configuration needs these
-budgets as ``[[timing.port]]`` entries, with input_ns and output_ns as minimum and maximum
-in ns.
+the same and the cycle is 10 ns. test_mode is held by case analysis in every mode of the
+stage, and scan_en in every mode but capture. In capture scan_en is left free, so that its
+paths to the scan flops and the clock gates are timed, and it takes the top's 4 ns with
+1 ns more for the top's own distribution, from 0 to 5 ns. Flat timing checks the whole
+path from the top's pin. The stage's sign-off configuration needs these budgets as
+``[[timing.port]]`` entries, with input_ns and output_ns as minimum and maximum in ns.
 
 Exceptions
 ----------

@@ -114,6 +114,9 @@ Pass-through bus      ``pt_*``                clk_core    470 ps            4 ns
 AHB-Lite              ``ahb_*``               clk_fabric  900 ps            4 ns
 Scan                  ``scan_in``,            clk_core    idle, 941 ps      4 ns
                       ``scan_out``                        bound
+Scan enable           ``scan_en``             clk_core    held low          held high in
+                                                                            shift, 4 ns in
+                                                                            capture
 TAP                   ``tms``, ``tdi``,       tck         9 ns              9 ns
                       ``tdo``
 Core and fabric       ``rst_core_n``,         its own     941 ps bound,     held high in
@@ -139,8 +142,10 @@ tree path of 387.8 ps and a maximum of 236.6 ps at SS, while the top's routed cl
 puts its registers at 410.7 to 477.8 ps. We have not found the cause, and the chip team
 should take the mean from the top's final report until we have.
 
-scan_en is held constant by case analysis in every mode, so its switching is not timed.
-The patterns change it only while clk_core and clk_fabric are stopped.
+scan_en is timed in capture against the same 4 ns, at both levels and flat, to the SE
+pin of every scan flop and the test enable of every clock gate. The patterns may
+therefore change it up to 4 ns after a scan clock's rising edge, as they change the other
+scan inputs, and it settles before the next edge at 100 MHz.
 
 Clocks and resets
 -----------------

@@ -3,8 +3,8 @@ set sdc_mode capture
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/duckweed.common.tcl
 
-# Capture takes the functional inputs of every scan flop
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free in capture, so that its paths to the scan flops and the clock
+# gates are timed against its budget. The shift paths are then timed here as well.
 # SCAN_MODE stays the TAP's instruction for the whole pattern, holding test mode high
 hold_register {*test_mode$*} 1
 # The TAP stays idle with trst_n high until the patterns end

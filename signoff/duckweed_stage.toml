@@ -97,6 +97,12 @@ input_ns = [0.020, 0.260]
 name = "scan_out*"
 output_ns = [-0.012, 0.242]
 
+# scan_en takes the top's 4 ns and 1 ns across the top, timed in capture only
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+
 # Release 1.1 against release 1.0 (3,510.7 um2 of cells, 61.54 mW on the workload)
 [[goal]]
 figure = "cell_area_um2"
