@@ -756,6 +756,8 @@ Step           Work
 13, 14         Two rounds of repair on the patch's own cells and nets, each against the
                extracted parasitics of the round before, with every start cell and
                untouched start net held, then a route of what changed
+15             Hold repair in capture, against scan_en's 4 ns budget, on the nets into
+               the scan enable pins that miss hold, every other net held, then a route
 final          Fill, extraction, views and timing, by the base's own finish steps
 =============  ==========================================================================
 
@@ -769,34 +771,34 @@ and whole-netlist simulations run on the ECO's netlist.
 Planned size
 ~~~~~~~~~~~~
 
-The size comes from the patched synthesis against the base's, before any layout. Of
-17,820 endpoints, 164 registers changed their next state: the 160 counter bits,
-``register_response_read_data[0]`` and ``register_response_error`` in the core, and
-``ahb_hrdata[0]`` and ``ahb_hresp`` in the fabric domain. FREEZE is the one new
-register. Their cones hold 864 cells (229 of them inverters, since a flop gives its
-value only inverted), and they replace 552 cells of the old cones. The patch touches 424
-start nets and adds 864 nets of its own.
+The size comes from the cone step, which compares the patched synthesis with the base's
+before any cell of the patch is placed. Of 17,823 endpoints, 193 registers changed
+their next state: the 160 counter bits, ``register_response_read_data[0]`` and
+``register_response_error`` in the core, and ``ahb_hrdata[0]``, ``ahb_hresp``,
+``fabric_request`` and the 28 stored bits of ``request_write_data`` in the fabric domain.
+FREEZE and the two data-phase flops are new. Their cones hold 929 cells (246 of them
+inverters, since a flop gives its value only inverted), and they replace 614 cells of
+the old cones. The patch touches 478 start nets and adds 929 nets of its own.
 
 We plan for repair to add at most 15% to the copied cells. The frozen check counts as
 rerouted every net whose wires differ from the start's, so a swept net counts, and so
-does each of the patch's own new nets. The 552 swept nets and the 424 touched ones make
-976, we allow one in eight more for nets that the router must redraw beside them, such
+does each of the patch's own new nets. The 614 swept nets and the 478 touched ones make
+1,092, we allow one in eight more for nets that the router must redraw beside them, such
 as those cut on their own pins (record "ECO route: wires cut on their own pins"), and
-the 864 new nets come on top. The first plan left the new nets out, and the trial
-layout on release 1.1's build showed that the figure counts them. The sign-off
-configuration of the ECO holds these bounds as goals on the frozen check's figures:
+the 929 new nets come on top. The sign-off configuration of the ECO holds these bounds
+as goals on the frozen check's figures:
 
 =====================  ==============  ==================================================
 Figure                 Bound           From
 =====================  ==============  ==================================================
-cells_added            at most 995     864 cone cells and 15% for repair
-cells_removed          at most 552     the sweep of the old cones
+cells_added            at most 1,068   929 cone cells and 15% for repair
+cells_removed          at most 614     the sweep of the old cones
 cells_moved            0               no start cell moves
 cells_resized          0               no start cell is sized
-nets_rerouted          at most 1,960   552 swept, 424 touched, one in eight more, 864 new
+nets_rerouted          at most 2,158   614 swept, 478 touched, one in eight more, 929 new
 =====================  ==============  ==================================================
 
-The cell count of the block grows by 313 before repair, and by at most 444 with it,
+The cell count of the block grows by 315 before repair, and by at most 454 with it,
 and the top's cell area by the difference of the two cones.
 
 Verification

@@ -81,11 +81,16 @@ $(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.nets &: $(PATCH_OUT)/12_route.
 $(PATCH_OUT)/14_repair.odb $(PATCH_OUT)/14_repair.nets &: $(PATCH_OUT)/13_repair.odb $(PATCH_OUT)/13_repair.spef $(FLOW_DIR)/patch_round.tcl $(FLOW_DIR)/patch_common.tcl
 	$(call patch_step,14_repair,$(PATCH_ENV) PATCH_ROUND=2 $(OPENROAD) $(FLOW_DIR)/patch_round.tcl)
 
+# Hold in capture on the nets into scan enable pins, read against the capture constraints
+$(PATCH_OUT)/15_scan_enable.odb $(PATCH_OUT)/15_scan_enable.nets &: $(PATCH_OUT)/14_repair.odb $(PATCH_OUT)/14_repair.spef \
+    $(FLOW_DIR)/patch_round.tcl $(FLOW_DIR)/patch_common.tcl sdc/$(LEVEL).capture.sdc
+	$(call patch_step,15_scan_enable,$(PATCH_ENV) PATCH_ROUND=3 SDC_FILE=sdc/$(LEVEL).capture.sdc $(OPENROAD) $(FLOW_DIR)/patch_round.tcl)
+
 # Fill, extraction and the final views, by the base's own steps
 # The finish step reads the last timing ECO round's database by its name.
 $(PATCH_OUT)/final.odb $(PATCH_OUT)/final.def $(PATCH_OUT)/final.v $(PATCH_OUT)/final.spef $(PATCH_OUT)/final.lefs &: \
-    $(PATCH_OUT)/14_repair.odb $(FLOW_DIR)/finish.tcl
-	@cp $(PATCH_OUT)/14_repair.odb $(PATCH_OUT)/9_eco3.odb
+    $(PATCH_OUT)/15_scan_enable.odb $(FLOW_DIR)/finish.tcl
+	@cp $(PATCH_OUT)/15_scan_enable.odb $(PATCH_OUT)/9_eco3.odb
 	$(call patch_step,final,$(PATCH_OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 $(PATCH_OUT)/final.gds: $(PATCH_OUT)/final.def $(ROUTED_BLOCK_GDS) $(FLOW_DIR)/gds.py
@@ -132,7 +137,7 @@ $(PATCH_OUT)/reports/patch_cells.png: $(PATCH_OUT)/final.odb $(BASE)/final.odb $
 	  timeout 600 $(PYTHON_EXE) $(FLOW_DIR)/patch_picture.py)
 
 patch-times:
-	@for step in 1_synth 10_cones 11_place 12_route 12_route_extract 13_repair 13_repair_extract 14_repair final gds views_lef \
+	@for step in 1_synth 10_cones 11_place 12_route 12_route_extract 13_repair 13_repair_extract 14_repair 14_repair_extract 15_scan_enable final gds views_lef \
 	    $(addprefix views_,$(VIEW_CORNERS)) views_chains $(foreach mode,$(MODES_$(LEVEL)),$(addprefix timing_$(mode)_,ss tt ff)); do \
 	  test -f $(PATCH_OUT)/logs/$$step.time && printf "%-18s %8s s\n" $$step "$$(tail -n 1 $(PATCH_OUT)/logs/$$step.time)"; \
 	done; true

@@ -15,24 +15,24 @@ odb = "$build/duckweed_eco/final.odb"
 gds = "$build/duckweed_eco/final.gds"
 
 # Layout frozen since release 1.1's routed top
-# The only start cells that may leave are the old cones that the patch swept, and the one
-# new clock sink is the register that it adds. Both come from the cone step, by name,
-# in signoff/duckweed_eco.except.toml. Added cells are not changes to the kept items.
+# The only start cells that may leave are the old cones that the patch swept, and the
+# only new clock sinks are the registers that it adds. Both come from the cone step, by
+# name, in signoff/duckweed_eco.except.toml. Added cells are not changes to the kept items.
 [frozen]
 start = "$build/duckweed/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the swept cells are the old fan-in cones of the 164 registers whose next state release 1.2 changes, and counters_freeze is COUNTERS.FREEZE, the register that it adds, clocked from the nearest ungated clk_core leaf"
+reason = "the swept cells are the old fan-in cones of the 193 registers whose next state release 1.2 changes, and the new clock sinks are its three new registers, COUNTERS.FREEZE on the nearest ungated clk_core leaf and the AHB slave's two data-phase flops on the nearest ungated clk_fabric leaves"
 
 # Bounds planned from the patch's synthesis (design specification, Release 1.2, Planned
 # size)
 [[goal]]
 figure = "cells_added"
-max = 995
+max = 1068
 
 [[goal]]
 figure = "cells_removed"
-max = 552
+max = 614
 
 [[goal]]
 figure = "cells_moved"
@@ -44,4 +44,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1960
+max = 2158
