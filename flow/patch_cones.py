@@ -440,8 +440,10 @@ for key in changed_registers:
         clock = patch_synth.input_of.get(patch_synth.cells[name].get("CLK"))
         if clock not in ("clk_core", "clk_fabric"):
             fail(f"new register {name} is not clocked straight from clk_core or clk_fabric")
+        # A start register's name keeps the netlist's escaped brackets, and a new one
+        # must too, or the written netlist and parasitics name its pins apart.
         master = database.findMaster("SDFHx1_ASAP7_75t_L")
-        inst = odb.dbInst.create(block, master, name)
+        inst = odb.dbInst.create(block, master, re.sub(r"([\[\]])", r"\\\1", name))
         if inst is None:
             fail(f"cannot create register {name}")
         new_flops[key] = inst
@@ -470,7 +472,7 @@ def start_net(bit):
                 inst = new_flops[key]
                 iterm = inst.findITerm("QN")
                 if iterm.getNet() is None:
-                    iterm.connect(new_net(f"{cell_prefix}net_{key}"))
+                    iterm.connect(new_net(f"{cell_prefix}net_{re.sub(r'\W', '', key)}"))
                 net = iterm.getNet()
                 if not pin.startswith("QN"):
                     fail(f"new register {key} read at {pin}")
