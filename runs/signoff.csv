@@ -2,31 +2,31 @@ name,figure,value
 duckweed,bench_bus_latency_cycles,5
 duckweed,bench_elements_per_kcycle,32000
 duckweed,bench_latency_cycles,17
-duckweed,cell_area_um2,5553.14
+duckweed,cell_area_um2,5551.89
 duckweed,core_area_um2,46852.6
 duckweed,die_area_um2,47956.5
 duckweed,excepted_endpoints,3394
-duckweed,exceptions,31
-duckweed,hold_slack_ns,0.004025
+duckweed,exceptions,30
+duckweed,hold_slack_ns,-0.00718
 duckweed,max_delays_ns,10.941
 duckweed,period_ns,0.941176
-duckweed,power_mw,286.597
-duckweed,setup_slack_ns,0.018418
+duckweed,power_mw,286.554
+duckweed,setup_slack_ns,0.01842
 duckweed,synth_cells,23682
-duckweed,timed_endpoints,136081
-duckweed,wire_length_um,382092
+duckweed,timed_endpoints,145359
+duckweed,wire_length_um,382137
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17
-duckweed_stage,cell_area_um2,3385.37
+duckweed_stage,cell_area_um2,3384.98
 duckweed_stage,core_area_um2,6757.83
 duckweed_stage,die_area_um2,7125.36
 duckweed_stage,excepted_endpoints,0
-duckweed_stage,exceptions,10
-duckweed_stage,hold_slack_ns,0.004512
+duckweed_stage,exceptions,9
+duckweed_stage,hold_slack_ns,0.001752
 duckweed_stage,period_ns,0.941176
-duckweed_stage,power_mw,60.922
-duckweed_stage,setup_slack_ns,0.015694
+duckweed_stage,power_mw,60.9122
+duckweed_stage,setup_slack_ns,0.014762
 duckweed_stage,synth_cells,15435
-duckweed_stage,timed_endpoints,47451
-duckweed_stage,wire_length_um,270488
+duckweed_stage,timed_endpoints,52249
+duckweed_stage,wire_length_um,270325
