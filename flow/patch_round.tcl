@@ -5,7 +5,7 @@ source [file dirname [info script]]/patch_common.tcl
 # Rounds
 # Round 0 routes the placed patch as it stands. Rounds 1 and 2 each repair it against
 # the extracted parasitics of the round before and route what the repair changed. Round 3
-# repairs hold in capture on the nets into scan enable pins that miss it.
+# delays scan_en into the scan enable pins that miss hold in capture.
 set round $::env(PATCH_ROUND)
 set source [lindex {11_place 12_route 13_repair 14_repair} $round]
 set target [lindex {12_route 13_repair 14_repair 15_scan_enable} $round]
@@ -79,21 +79,45 @@ if {$round > 0} {
   }
   read_constraints_after_tree
   report_routed_step ${target}_routed
+}
 
-  # Scan enable nets that miss hold
-  # The start was built with scan_en held constant, and in capture, where it takes its
-  # 4 ns budget, a few SE pins on late clock leaves miss hold at FF. Round 3 frees only
-  # the nets into them.
-  set scan_enable_nets [dict create]
-  if {$round == 3} {
-    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max 1 \
-        -group_path_count 100000 -endpoint_path_count 1] {
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path_end endpoint]]]
-      dict set scan_enable_nets [$net getName] 1
-    }
-    puts "Scan enable nets that miss hold: [dict size $scan_enable_nets]"
+# Scan enable pins that miss hold
+# The start was built with scan_en held constant, and in capture, where it takes its
+# 4 ns budget, a few SE pins on late clock leaves miss hold at FF. Round 3 moves them
+# behind one HB3xp67 delay cell a net, placed among them. Hold repair cannot do this,
+# since it buffers no load of a held start cell, and the delay costs nothing against a
+# 10 ns cycle.
+if {$round == 3} {
+  set late_pins [dict create]
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max 1 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    dict lappend late_pins [[$iterm getNet] getName] $iterm
   }
+  set delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+  set count 0
+  dict for {name iterms} $late_pins {
+    set delay_cell [odb::dbInst_create $block $delay_master ${prefix}scan_enable_delay_$count]
+    set delayed [odb::dbNet_create $block ${prefix}scan_enable_delayed_$count]
+    [$delay_cell findITerm A] connect [$block findNet $name]
+    [$delay_cell findITerm Y] connect $delayed
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $delayed
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $delay_cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $delay_cell setPlacementStatus PLACED
+    puts "Scan enable delay cell $count on $name: [llength $iterms] SE pins"
+    incr count
+  }
+}
 
+if {$round > 0 && $round < 3} {
   # Start cells and untouched start nets held
   # Repair may size, buffer and add hold cells only on the patch's cells and on the nets
   # that the patch changed, so that no start cell moves and the rest keeps its routes.
@@ -121,12 +145,6 @@ if {$round > 0} {
         set patch_pin 1
       }
     }
-    if {$round == 3} {
-      if {![dict exists $scan_enable_nets [$net getName]]} {
-        lappend held_nets [get_nets -quiet [$net getName]]
-      }
-      continue
-    }
     set free [expr {[dict exists $touched [$net getName]] || $patch_pin}]
     if {!$free || $clock || [llength [$net getITerms]] > 50} {
       lappend held_nets [get_nets -quiet [$net getName]]
@@ -140,12 +158,10 @@ if {$round > 0} {
   # The patch's nets carry the margins of the timing ECO rounds. The hold margin is one
   # picosecond, since every path of the start database met hold and any left inside a
   # margin would only gain cells on held nets that repair cannot touch.
-  if {$round < 3} {
-    repair_design_in_every_mode -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    if {$::env(TAP_MODE)} {
-      repair_setup_in_tap_mode $::env(ECO_SETUP_MARGIN)
-    }
+  repair_design_in_every_mode -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  if {$::env(TAP_MODE)} {
+    repair_setup_in_tap_mode $::env(ECO_SETUP_MARGIN)
   }
   repair_hold_in_every_mode 1
   unset_dont_touch $held_cells
