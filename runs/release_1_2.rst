@@ -113,9 +113,11 @@ Hold, func at FF (timing step)             +4.01 ps      +2.79 ps
 Hold, capture at FF (timing step)          -7.18 ps      -1.22 ps
 =========================================  ============  ============
 
-The sign-off command's run of ``signoff/duckweed_eco.toml`` passed frozen, equiv, rtl,
-crossings, bench, coverage, mutants, gatesim, routing, DRC and LVS, and left slack open
-on the row above. It failed parasitics, and power and IR could not run::
+The sign-off command's run of ``signoff/duckweed_eco.toml`` ended ``SIGNOFF FAIL
+duckweed_eco: 26 passed; failed: power, ir, parasitics; open: slack``. Frozen, equiv,
+rtl, crossings, clocks, bench, coverage, mutants, gatesim, routing, DRC and LVS passed,
+and the goals were met: 930 cells added, 614 removed, none moved or resized, and 2,065
+nets rerouted against 2,158. Parasitics failed, and power and IR could not run::
 
     fail SS: 10 of 42356 loaded nets have no or partial parasitics (unrouted or open?): _00353_, _00360_, net5562, net5563, clknet_3_6_0_clk_fabric and 5 more
     error run: the parasitics do not fit the layout (instance u_ahb_slave.data_phase_edges\[1\]$_SDFFE_PN0P_:SI not found)
@@ -145,7 +147,7 @@ What failed or went unchecked
   mend of the cone step has had no layout run.
 - The cell count, scan checks, stitching, shift, whole-netlist runs, observation,
   backgrounds and adder terms of ``make checks-eco`` had not ended when we stopped, and
-  the patched top's clocks, IR, goals and record checks had not reported.
+  the patched top's IR and power were not measured.
 - The mutants check on the patched RTL drew 30 mutants and caught 29. The survivor ties
   bit 1 of ``in_elements`` to 1 at the comparator of lane 3 in ``u_stage1``, whose
   bound is ``8 x stage_position + 3``. A bound whose two low bits are 1 makes the
