@@ -756,8 +756,9 @@ Step           Work
 13, 14         Two rounds of repair on the patch's own cells and nets, each against the
                extracted parasitics of the round before, with every start cell and
                untouched start net held, then a route of what changed
-15             Hold repair in capture, against scan_en's 4 ns budget, on the nets into
-               the scan enable pins that miss hold, every other net held, then a route
+15             Hold in capture, against scan_en's 4 ns budget. Each net with a scan
+               enable pin within 5 ps of a miss gets an HB3xp67 and a copy of its
+               buffer between the buffer and all its loads, then a route
 final          Fill, extraction, views and timing, by the base's own finish steps
 =============  ==========================================================================
 

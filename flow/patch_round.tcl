@@ -83,36 +83,61 @@ if {$round > 0} {
 
 # Scan enable pins that miss hold
 # The start was built with scan_en held constant, and in capture, where it takes its
-# 4 ns budget, a few SE pins on late clock leaves miss hold at FF. Round 3 moves them
-# behind one HB3xp67 delay cell a net, placed among them. Hold repair cannot do this,
-# since it buffers no load of a held start cell, and the delay costs nothing against a
-# 10 ns cycle.
+# 4 ns budget, a few SE pins on late clock leaves miss hold at FF. Round 3 puts one
+# HB3xp67 and a copy of the driver between the driver of each such net and all of its
+# loads. Hold repair cannot do this, since it buffers no load of a held start cell, and
+# the delay costs nothing against a 10 ns cycle. Every load moves, because a driver
+# relieved of only the late pins speeds up the rest: with the eight late pins alone
+# behind a delay cell, three pins behind the same driver lost 13 ps and missed hold.
+# The copy keeps the net's slew, which an HB cell driving it alone takes past 320 ps at SS.
 if {$round == 3} {
-  set late_pins [dict create]
-  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max 1 \
+  set late_nets [dict create]
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max 5 \
       -group_path_count 100000 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
-    dict lappend late_pins [[$iterm getNet] getName] $iterm
+    dict incr late_nets [[$iterm getNet] getName]
   }
   set delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
   set count 0
-  dict for {name iterms} $late_pins {
+  dict for {name late_count} $late_nets {
+    set net [$block findNet $name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan enable net $name is not driven by a buffer alone"
+    }
+
     set delay_cell [odb::dbInst_create $block $delay_master ${prefix}scan_enable_delay_$count]
+    set repeater [odb::dbInst_create $block [[$driver getInst] getMaster] ${prefix}scan_enable_repeater_$count]
     set delayed [odb::dbNet_create $block ${prefix}scan_enable_delayed_$count]
-    [$delay_cell findITerm A] connect [$block findNet $name]
+    set repeated [odb::dbNet_create $block ${prefix}scan_enable_repeated_$count]
+    [$delay_cell findITerm A] connect $net
     [$delay_cell findITerm Y] connect $delayed
+    [$repeater findITerm A] connect $delayed
+    [$repeater findITerm Y] connect $repeated
     set x 0
     set y 0
-    foreach iterm $iterms {
+    foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $delayed
+      $iterm connect $repeated
       lassign [[$iterm getInst] getLocation] load_x load_y
       incr x $load_x
       incr y $load_y
     }
-    $delay_cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $delay_cell setPlacementStatus PLACED
-    puts "Scan enable delay cell $count on $name: [llength $iterms] SE pins"
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    foreach inst [list $delay_cell $repeater] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts "Scan enable delay $count on $name: $late_count late SE pins, [llength $loads] loads moved"
     incr count
   }
 }
