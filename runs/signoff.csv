@@ -18,18 +18,19 @@ duckweed,wire_length_um,382137
 duckweed_eco,bench_bus_latency_cycles,5
 duckweed_eco,bench_elements_per_kcycle,32000
 duckweed_eco,bench_latency_cycles,17
-duckweed_eco,cell_area_um2,5573.93
+duckweed_eco,cell_area_um2,5574.01
 duckweed_eco,core_area_um2,46852.6
 duckweed_eco,die_area_um2,47956.5
 duckweed_eco,excepted_endpoints,3411
 duckweed_eco,exceptions,30
-duckweed_eco,hold_slack_ns,-0.00122
+duckweed_eco,hold_slack_ns,0.002791
 duckweed_eco,max_delays_ns,10.941
 duckweed_eco,period_ns,0.941176
+duckweed_eco,power_mw,286.291
 duckweed_eco,setup_slack_ns,0.018678
 duckweed_eco,synth_cells,23784
 duckweed_eco,timed_endpoints,145396
-duckweed_eco,wire_length_um,384862
+duckweed_eco,wire_length_um,384860
 duckweed_stage,bench_bus_latency_cycles,5
 duckweed_stage,bench_elements_per_kcycle,32000
 duckweed_stage,bench_latency_cycles,17
