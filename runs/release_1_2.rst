@@ -95,29 +95,16 @@ the SE pins that missed hold and ran hold repair there. Repair refused::
     [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
     [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'input3777/Y'.
 
-It buffers no load of a cell that is held, and every start cell is. The round now puts
-the pins that miss hold by less than 1 ps, on its own parasitics, behind one HB3xp67 a
-net, placed among them. It found eight pins on the net of the port buffer
+It buffers no load of a cell that is held, and every start cell is. The round then put
+the pins that missed hold by less than 1 ps, on its own parasitics, behind one HB3xp67
+a net, placed among them. It found eight pins on the net of the port buffer
 ``input3777`` and routed two nets with no marker. After the final extraction three
-other pins, behind the buffer ``load_slew6440``, miss hold by 1.2 ps at FF, which the
-round's margin of 1 ps did not reach. They stand in ``signoff/pending`` against the
-patched top, and a wider margin in that round is the fix.
+other pins, behind the buffer ``load_slew6440`` on the same net, missed hold by 1.2 ps
+at FF.
 
-=========================================  ============  ============
-Figure                                     Base          ECO
-=========================================  ============  ============
-Top cells (finish summary)                 32,431        32,747
-Top cell area (finish summary)             5,551.9 um2   5,573.9 um2
-Setup, func at SS (timing step)            +18.42 ps     +18.68 ps
-Hold, func at FF (timing step)             +4.01 ps      +2.79 ps
-Hold, capture at FF (timing step)          -7.18 ps      -1.22 ps
-=========================================  ============  ============
-
-The sign-off command's run of ``signoff/duckweed_eco.toml`` ended ``SIGNOFF FAIL
-duckweed_eco: 26 passed; failed: power, ir, parasitics; open: slack``. Frozen, equiv,
-rtl, crossings, clocks, bench, coverage, mutants, gatesim, routing, DRC and LVS passed,
-and the goals were met: 930 cells added, 614 removed, none moved or resized, and 2,065
-nets rerouted against 2,158. Parasitics failed, and power and IR could not run::
+The sign-off command's run of ``signoff/duckweed_eco.toml`` on that layout ended
+``SIGNOFF FAIL duckweed_eco: 26 passed; failed: power, ir, parasitics; open: slack``.
+Parasitics failed, and power and IR could not run::
 
     fail SS: 10 of 42356 loaded nets have no or partial parasitics (unrouted or open?): _00353_, _00360_, net5562, net5563, clknet_3_6_0_clk_fabric and 5 more
     error run: the parasitics do not fit the layout (instance u_ahb_slave.data_phase_edges\[1\]$_SDFFE_PN0P_:SI not found)
@@ -126,28 +113,91 @@ The cone step had created the two data-phase flops under the synthesis' plain na
 while every start register carries the netlist's escaped brackets, so the written
 netlist and SPEF named their pins apart. COUNTERS.FREEZE has no brackets, which is why
 the first runs never met this. The cone step now escapes a new register's brackets and
-drops them from its output net's name. A trial of the mended cone step on this build
-gave the same report and exception list, with the flops named as the start names its
-registers. The layout has not been made again with it.
+drops them from its output net's name.
 
-``make checks-eco`` passed the reset simulations and flat timing and clock slew in func,
-shift and mbist at SS and FF and in capture at SS. Flat timing in capture at FF failed
-at -1.2 ps, the same three pins. The stages' clocks came within +0.1 to +6.4 ps of the
-top's registers at SS and -13.6 to +2.0 ps at FF. The checks after the tap mode had not
-ended when this record was written.
+The second layout
+-----------------
+
+We laid the patch again from the cone step, on the same base, with the mended names and
+the round's margin widened to 5 ps. The repair rounds no longer warned of SPEF nets they
+could not find (STA-1650), so they now see the new registers' wire load. The round still
+found only the eight pins. Read against the 14_repair parasitics at FF, the three pins
+that had failed held by 11.6 to 13.4 ps before the round::
+
+     10   13.19   39.83   28.11  297.14 v input3777/Y (BUFx2_ASAP7_75t_R)
+     12   13.99   12.86   26.51  323.65 v load_slew6440/Y (BUFx12f_ASAP7_75t_R)
+                  13.08    0.93  324.58 v u_core_control.unicast_count[21]$_SDFFE_PN0P_/SE (SDFHx1_ASAP7_75t_L)
+                                 13.36   slack (MET)
+
+``input3777`` drives the eight late pins and the two ``load_slew`` buffers that feed the
+rest of the core's SE pins. Moving the late pins behind a delay cell takes most of its
+load away, so it and both buffers speed up, and every pin behind them loses about 13 ps.
+We confirmed this in a scratch session on placement parasitics, before and after each
+edit, and stopped the run. With the eight pins moved, the pins behind the buffers fell
+by 12.6 ps, from +2.6 to -10.0 ps at the worst. An HB cell driving the whole net instead
+raised them all, but its slew at SS came to 322 to 324 ps against the limit of 320. An
+HB3xp67 that drives a copy of the driver, which then takes every load, raised the worst
+pin from -18.5 to +25.6 ps with a slew of 81 ps at SS.
+
+The round now inserts that pair for each net with an SE pin within 5 ps of a miss. It
+routed three nets with no marker. On the final extraction the worst scan_en path holds
+by 35.5 ps at FF, into ``u_core_reset_synchronizer.reset_n_sync``::
+
+     1    1.41    7.29   16.28  285.31 v input3777/Y (BUFx2_ASAP7_75t_R)
+     1    0.49   10.88   30.56  315.87 v eco_scan_enable_delay_0/Y (HB3xp67_ASAP7_75t_R)
+    10   13.05   37.48   27.90  343.78 v eco_scan_enable_repeater_0/Y (BUFx2_ASAP7_75t_R)
+                                 35.47   slack (MET)
+
+=========================================  ============  ============  ============
+Figure                                     Base          First ECO     Second ECO
+=========================================  ============  ============  ============
+Top cells (finish summary)                 32,431        32,747        32,748
+Top cell area (finish summary)             5,551.9 um2   5,573.9 um2   5,574.0 um2
+Setup, func at SS (timing step)            +18.42 ps     +18.68 ps     +18.68 ps
+Hold, func at FF (timing step)             +4.01 ps      +2.79 ps      +2.79 ps
+Hold, capture at FF (timing step)          -7.18 ps      -1.22 ps      +2.79 ps
+Cells added, nets rerouted                 n/a           930, 2,065    931, 2,066
+=========================================  ============  ============  ============
+
+The worst hold in capture is now the func mode's worst path, ``accepted_count[0]`` into
+the SI pin of ``accepted_count[1]``. The patch took 40 minutes at ``THREADS=8`` from
+the cone step to its timing reports, 7.3 minutes of it in round 3.
+
+The sign-off command's run of the second layout ended ``SIGNOFF PASS duckweed_eco: 30
+passed; not applicable: antenna, rebuilt, faults, record`` after 46 minutes, with
+``--record``. The goals were met with 931 cells added, 614 removed, none moved or resized
+and 2,066 nets rerouted. Port skew at SS was 38.8 ps, the clock pins' slew at TT 35.5
+ps, power 286.3 mW at TT and IR drop 1.71% on VDD and 1.73% on VSS, estimates since the
+memories have no characterised power.
+
+``make checks-eco`` ran beside it and passed every check.
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+Except list against the cone step's      equal
+Reset simulations                        6 of 6 stage, 7 of 7 top outputs known
+Flat timing, every mode, SS and FF       setup +18.7 ps (SS), hold +2.8 ps (FF)
+Stage clocks against the top's           +0.1 to +6.4 ps (SS), -13.6 to +2.0 ps (FF)
+Cell count                               119,780 against 118,712, +0.9%
+Scan chains                              32, longest +0.26% over the mean at the top
+Scan stitching                           4.95% of the routed wire
+Shift, stage and top                     32 of 32 chains each
+Whole netlist: scan, RUNBIST, TAP        pass, pass, pass
+Observation, backgrounds, adder terms    pass
+=======================================  ==========================================
 
 .. image:: release_1_2.png
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.1's top misses scan_en hold in capture, as above, and the patched top by
-  1.2 ps on three pins. Both stand in ``signoff/pending``.
-- The patched top's parasitics, power and IR checks failed on the new flops' names. The
-  mend of the cone step has had no layout run.
-- The cell count, scan checks, stitching, shift, whole-netlist runs, observation,
-  backgrounds and adder terms of ``make checks-eco`` had not ended when we stopped, and
-  the patched top's IR and power were not measured.
+- Release 1.1's top misses scan_en hold in capture by 7.2 ps at FF and 3.6 ps at TT.
+  Its layout is frozen, so the rows stand in ``signoff/pending``, and ``make signoff``
+  ends with that top open.
+- The scan_en slacks of the second layout above come from a scratch session on the
+  final database and parasitics at FF, which is not part of the flow. Sign-off's own
+  figure is the capture mode's worst hold, +2.79 ps, on another path.
 - The mutants check on the patched RTL drew 30 mutants and caught 29. The survivor ties
   bit 1 of ``in_elements`` to 1 at the comparator of lane 3 in ``u_stage1``, whose
   bound is ``8 x stage_position + 3``. A bound whose two low bits are 1 makes the
@@ -158,4 +208,6 @@ What failed or went unchecked
   not show the race that a reset falling within the synchroniser's setup and hold
   window at the first data-phase edge leaves.
 - The build ran by hand in one working copy and is not an uninterrupted ``make
-  signoff`` from a clean checkout. The release bars were not applied.
+  signoff`` from a clean checkout. The stage's sign-off and the base top's come from the
+  first layout's session, on the same build, which the second layout did not change.
+  The release bars were not applied.

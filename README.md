@@ -27,17 +27,14 @@ reference model changes are the patch `eco/release_1_2.patch`, and `flow/patch.m
 it into the routed top that make rebuilds from the unchanged base. `make handoff` hands
 off release 1.2, the stage and the patched top.
 
-Release 1.2 is not signed off. On the build of runs/release_1_2.rst the sign-off command
-gave `SIGNOFF PASS` on the stage and `SIGNOFF FAIL` on the patched top, with 26 checks
-passed and its goals met. There its parasitics,
-power and IR checks could not read the parasitics of the two new data-phase flops,
-which the patch had named without the start's escaped brackets, and scan_en, which now
-takes its 4 ns budget in capture, misses hold there by 1.2 ps at FF on three scan enable
-pins (`signoff/pending`). The naming is mended in the patch's cone step, which has not
-been run again since. Release 1.1's top, rebuilt on the same build, failed only on
-scan_en, by 7.2 ps on five pins that the patch delays, and a run of its slack check
-with the rows in `signoff/pending` reads them as open. That build ran the steps of
-`make signoff` by hand, in one working copy, on the base that the head rebuilds.
+Release 1.2 is signed off on the build of runs/release_1_2.rst. There the sign-off
+command gave `SIGNOFF PASS` on the stage, with 28 checks passed, and on the patched top,
+with 30 checks passed and the patch's goals met, and `make checks-eco` passed. Release
+1.1's top, rebuilt on the same build, fails only on scan_en, which now takes its 4 ns
+budget in capture: hold misses by 7.2 ps at FF on five SE pins that the patch delays.
+Those rows stand in `signoff/pending`, and that top is not delivered. The build ran the
+steps of `make signoff` by hand, in one working copy, on the base that the head
+rebuilds, and is not an uninterrupted run from a clean checkout.
 
 Release 1.1 is commit 6be85ac (runs/release_1_1.rst). One uninterrupted `make signoff`
 from a clean checkout of it gave `SIGNOFF PASS` at both levels, and the release bars
@@ -64,21 +61,21 @@ they have no characterised power, and are estimates.
 | Stage IR drop, VDD and VSS | at most 0.4% | 0.340%, 0.357% (estimate) | 0.337%, 0.355% | stage sign-off |
 | Stage die area | at most 7,430 um2 | 7,125 um2 | 7,125 um2 | stage sign-off |
 | Stage cell area and power | release 1.1 goals, 3,405.3 um2 and 61.53 mW | 3,385.0 um2, 60.91 mW | 3,385.4 um2, 60.92 mW | stage sign-off |
-| Top setup, every mode and corner | 0 ps | +18.7 ps (func, SS, timing step) | +18.4 ps | ECO top sign-off |
-| Top hold, every mode and corner | 0 ps | +2.8 ps (func, FF); -1.2 ps in capture (FF), open | +4.0 ps (scan_en untimed) | ECO top sign-off |
-| scan_en in capture, 4 ns budget | met | stage +3,584 ps setup, +1.8 ps hold; top -1.2 ps hold (FF), open; release 1.1's top -7.2 ps | not timed | sign-off of both levels |
-| Top port skew (SS) and clock-pin slew (TT) | 47 ps, 60 ps | clocks check passes, slew 35.5 ps | 39.1 ps, 35.5 ps | ECO top sign-off |
-| Top flattened with the stages | 0 ps | setup +18.7 ps (SS), hold +2.8 ps (FF) in func; capture hold -1.2 ps (FF) | setup +18.4 ps, hold +4.0 ps | `scripts/flat_timing.tcl` |
+| Top setup, every mode and corner | 0 ps | +18.7 ps (func, SS) | +18.4 ps | ECO top sign-off |
+| Top hold, every mode and corner | 0 ps | +2.8 ps (func and capture, FF) | +4.0 ps (scan_en untimed) | ECO top sign-off |
+| scan_en in capture, 4 ns budget | met | stage +3,584 ps setup, +1.8 ps hold; top met within capture's +826 ps setup (SS) and +2.8 ps hold (FF); release 1.1's top -7.2 ps hold, open | not timed | sign-off of both levels |
+| Top port skew (SS) and clock-pin slew (TT) | 47 ps, 60 ps | 38.8 ps, 35.5 ps | 39.1 ps, 35.5 ps | ECO top sign-off |
+| Top flattened with the stages | 0 ps | setup +18.7 ps (SS), hold +2.8 ps (FF), in every mode | setup +18.4 ps, hold +4.0 ps | `scripts/flat_timing.tcl` |
 | Stage clocks against the top's registers | within 15 ps | +0.1 to +6.4 ps (SS), -13.6 to +2.0 ps (FF) | +0.9 to +11.5 ps (SS), -11.5 to +2.6 ps (FF) | `scripts/flat_timing.tcl` |
 | Top DRC, LVS, routing | clean | DRC, LVS and routing pass | clean | ECO top sign-off |
-| Top IR drop, bumps on a 50 um grid | at most 2.0% | not measured: the parasitics did not fit the layout | 1.71% VDD, 1.73% VSS | ECO top sign-off |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.71% VDD, 1.73% VSS (estimate) | 1.71% VDD, 1.73% VSS | ECO top sign-off |
 | Top die area | at most 49,000 um2 | 47,956 um2 | 47,956 um2 | ECO top sign-off |
-| Top cell area and power | release 1.1 goals, 5,603 um2 and 289.4 mW | 5,573.9 um2 (finish summary); power not measured | 5,553.1 um2, 286.6 mW | ECO top sign-off |
-| Routed cells, all levels | the plan, within 3% | not finished at this record | 119,495 against 118,712 | `scripts/count_cells.tcl` |
-| Scan chains and balance | 32, longest at most 5% over the mean | not finished at this record | 32, +0.05% whole chain | `scripts/check_scan.tcl` |
-| Scan stitching wirelength | under 5% of routed | not finished at this record | 4.96% | `scripts/scan_wirelength.tcl` |
-| Scan shift through every chain | every chain | not finished at this record | 32 of 32 at both levels | `tests/scan/shift.py` |
-| Whole final netlist: scan, RUNBIST, TAP | every chain, all 18 macros, IDCODE | sign-off's gatesim passes; the project's runs not finished at this record | pass, pass, pass | `tests/gate/gatesim.py` |
+| Top cell area and power | release 1.1 goals, 5,603 um2 and 289.4 mW | 5,574.0 um2, 286.3 mW | 5,553.1 um2, 286.6 mW | ECO top sign-off |
+| Routed cells, all levels | the plan, within 3% | 119,780 against 118,712 | 119,495 against 118,712 | `scripts/count_cells.tcl` |
+| Scan chains and balance | 32, longest at most 5% over the mean | 32, +0.26% whole chain | 32, +0.05% whole chain | `scripts/check_scan.tcl` |
+| Scan stitching wirelength | under 5% of routed | 4.95% | 4.96% | `scripts/scan_wirelength.tcl` |
+| Scan shift through every chain | every chain | 32 of 32 at both levels | 32 of 32 at both levels | `tests/scan/shift.py` |
+| Whole final netlist: scan, RUNBIST, TAP | every chain, all 18 macros, IDCODE | pass, pass, pass | pass, pass, pass | `tests/gate/gatesim.py` |
 | Control outputs known after reset | every output | 6 of 6 stage, 7 of 7 top | 6 of 6 stage, 7 of 7 top | `scripts/reset_sim.py` |
 
 Release 1.2's patch has targets of its own, which its sign-off configuration holds
@@ -87,9 +84,9 @@ Release 1.2's patch has targets of its own, which its sign-off configuration hol
 | Figure | Bound | Release 1.2 |
 |---|---|---|
 | Start cells moved, resized | 0, 0 | 0, 0 |
-| Cells added | at most 1,068 | 930 (929 cone cells and one delay cell) |
+| Cells added | at most 1,068 | 931 (929 cone cells, a delay cell and a buffer on scan_en) |
 | Cells removed | at most 614 | 614 |
-| Nets rerouted | at most 2,158 | 2,065 |
+| Nets rerouted | at most 2,158 | 2,066 |
 | `frozen`, `equiv`, `rtl` | pass | pass, pass, pass |
 | Mutants on the patched RTL | survivors listed | 29 of 30 caught, the survivor equivalent (runs/release_1_2.rst); 20 of 20 in control |
 
@@ -138,8 +135,10 @@ observation and background runs, the adder-term proof, and a comparison of
 top's flow, the top's beside the ECO stage, and the checks beside the patched top's
 sign-off, each into a log under `build/logs` that is printed when it ends. The top's
 sign-off waits for the stage's, since its IR check takes the stages' power from the
-stage's report. At `THREADS=8` the stage took 87 minutes of steps in runs/release_1_2.rst, the top 99, the patch 26 and the patched top's sign-off over 30 minutes, and a clean run takes five to six hours. `make bumps` writes the
-bumps file again after a change to the top's grid. A level is built by hand with
+stage's report. At `THREADS=8` on the build of runs/release_1_2.rst the stage took 87
+minutes of steps, the top 99 and the patch 40, and the patched top's sign-off and the
+checks 46 minutes each, side by side. A clean run takes five to six hours. `make bumps`
+writes the bumps file again after a change to the top's grid. A level is built by hand with
 `make -f flow/flow.mk LEVEL=duckweed_stage finish gds views` (or `LEVEL=duckweed`).
 `make handoff` then writes the chip team's views of the stage and the patched top, with
 a manifest, into `build/handoff` (integration notes, Hand-off views).
@@ -149,10 +148,9 @@ a manifest, into `build/handoff` (integration notes, Hand-off views).
 What stands open, what the checks do not bind, and what we know to be unfinished, is
 this:
 
-- scan_en misses hold in capture by 1.2 ps at FF on three SE pins of the patched top,
-  and by 7.2 ps (FF) and 3.6 ps (TT) on five pins of release 1.1's frozen top
-  (`signoff/pending`). The patch's fourth round delays only pins within 1 ps of a miss
-  on its own parasitics, and a wider margin there is the fix.
+- scan_en misses hold in capture by 7.2 ps (FF) and 3.6 ps (TT) on five SE pins of
+  release 1.1's frozen top (`signoff/pending`), so `make signoff` ends with that top
+  open. The patched top, which is delivered, delays these pins and passes.
 - Release 1.2 has had no uninterrupted `make signoff` from a clean checkout and no
   release bars.
 - The bench's cut-write sweep runs in zero-delay simulation, so it never shows a
@@ -171,10 +169,6 @@ this:
 - A core-domain write that the core takes as CORE_READY falls can be made and still be
   answered ERROR (design review, E2). The interface specification states it, and the
   bench does not test it.
-- The patch's repair rounds read the parasitics of the three new registers without
-  their nets, whose escaped names the SPEF reader does not match (STA-1650), so those
-  three nets are repaired without wire load. The final extraction and sign-off read
-  them in full.
 - The memories have typical timing views only and no characterised power, so the timing
   of paths through them, power and IR drop are estimates.
 
