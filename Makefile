@@ -88,7 +88,7 @@ handoff:
 	  test -f $$file || { echo "FAIL handoff: no $$file"; exit 1; }; \
 	done
 	$(MAKE) -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT=$(HANDOFF_ROOT) -o $(STAGE_VIEWS)/9_eco3.odb -o flow/finish.tcl views
-	$(MAKE) -f flow/patch.mk BUILD_ROOT=$(HANDOFF_ROOT) -o $(HANDOFF_TOP)/14_repair.odb -o flow/finish.tcl \
+	$(MAKE) -f flow/patch.mk BUILD_ROOT=$(HANDOFF_ROOT) -o $(HANDOFF_TOP)/15_scan_enable.odb -o flow/finish.tcl \
 	  -o $(STAGE_VIEWS)/views/duckweed_stage.chains patch-views
 	$(PYTHON_EXE) scripts/handoff.py --top $(HANDOFF_TOP) --stage $(STAGE_VIEWS) --out $(HANDOFF_DIR)
 
