@@ -27,14 +27,15 @@ reference model changes are the patch `eco/release_1_2.patch`, and `flow/patch.m
 it into the routed top that make rebuilds from the unchanged base. `make handoff` hands
 off release 1.2, the stage and the patched top.
 
-Release 1.2 is signed off on the build of runs/release_1_2.rst. There the sign-off
-command gave `SIGNOFF PASS` on the stage, with 28 checks passed, and on the patched top,
-with 30 checks passed and the patch's goals met, and `make checks-eco` passed. Release
-1.1's top, rebuilt on the same build, fails only on scan_en, which now takes its 4 ns
-budget in capture: hold misses by 7.2 ps at FF on five SE pins that the patch delays.
-Those rows stand in `signoff/pending`, and that top is not delivered. The build ran the
-steps of `make signoff` by hand, in one working copy, on the base that the head
-rebuilds, and is not an uninterrupted run from a clean checkout.
+Release 1.2 is not signed off. No uninterrupted `make signoff` of it has run from a
+clean checkout, and `make signoff` ends with release 1.1's frozen top open on its two
+scan_en rows in `signoff/pending` (Open items). The build of runs/release_1_2.rst ran
+the steps of `make signoff` by hand, in one working copy, on the base that the head
+rebuilds. There the sign-off command gave `SIGNOFF PASS` on the stage, with 28 checks
+passed, and on the patched top, with 30 checks passed and the patch's goals met, and
+`make checks-eco` passed. Release 1.1's top, rebuilt on the same build, fails only on
+scan_en, which now takes its 4 ns budget in capture, at five SE pins that the patch
+delays. That top is not delivered.
 
 Release 1.1 is commit 6be85ac (runs/release_1_1.rst). One uninterrupted `make signoff`
 from a clean checkout of it gave `SIGNOFF PASS` at both levels, and the release bars
@@ -151,8 +152,7 @@ this:
 - scan_en misses hold in capture by 7.2 ps (FF) and 3.6 ps (TT) on five SE pins of
   release 1.1's frozen top (`signoff/pending`), so `make signoff` ends with that top
   open. The patched top, which is delivered, delays these pins and passes.
-- Release 1.2 has had no uninterrupted `make signoff` from a clean checkout and no
-  release bars.
+- The release bars have not been applied to release 1.2.
 - The bench's cut-write sweep runs in zero-delay simulation, so it never shows a
   synchroniser that resolves one edge late. A fabric reset that falls within the
   synchroniser's setup and hold window at a write's first data-phase edge, while HWDATA
