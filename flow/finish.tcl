@@ -75,6 +75,100 @@ foreach net {VDD VSS} {
   }
 }
 
+# Vias in slivers
+# Where a macro grid's strap ends a few nanometres into a crossing strap, pdngen still
+# joins the two, with a via whose cuts overhang its own metal: the job memory's M7
+# straps end 28 nm into the VSS M8 strap above it, and each V7 cut is 32 nm tall, which
+# breaks the deck's V7.AUX.1. No cut fits in such a sliver. A via whose cut lies outside
+# its own metal and outside every strap of its net on that layer is removed. Its straps
+# keep their other vias, and check_power_grid below still sees every strap joined.
+proc box_inside {inner outer} {
+  expr {[lindex $inner 0] >= [lindex $outer 0] && [lindex $inner 1] >= [lindex $outer 1] &&
+        [lindex $inner 2] <= [lindex $outer 2] && [lindex $inner 3] <= [lindex $outer 3]}
+}
+
+proc box_covered {box boxes} {
+  foreach outer $boxes {
+    if {[box_inside $box $outer]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cuts that a via's own metal leaves bare, by layer, once for each via
+proc bare_cuts {via} {
+  set metal [dict create]
+  set cuts {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts $rect
+    } else {
+      dict lappend metal [$layer getName] $rect
+    }
+  }
+  set bare {}
+  dict for {layer boxes} $metal {
+    foreach cut $cuts {
+      if {![box_covered $cut $boxes]} {
+        lappend bare $layer $cut
+      }
+    }
+  }
+  return $bare
+}
+
+set sliver_vias 0
+foreach net {VDD VSS} {
+  set swires [[$block findNet $net] getSWires]
+  set straps [dict create]
+  foreach swire $swires {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        dict lappend straps [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+
+  foreach swire $swires {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      set name [$via getName]
+      if {![info exists bare($name)]} {
+        set bare($name) [bare_cuts $via]
+      }
+      if {![llength $bare($name)]} {
+        continue
+      }
+
+      lassign [$sbox getViaXY] x y
+      set overhang 0
+      foreach {layer cut} $bare($name) {
+        lassign $cut x0 y0 x1 y1
+        set placed [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        if {![dict exists $straps $layer] || ![box_covered $placed [dict get $straps $layer]]} {
+          set overhang 1
+        }
+      }
+      if {$overhang} {
+        puts [format "Removed %s on %s at (%.3f, %.3f)" $name $net \
+          [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        odb::dbSBox_destroy $sbox
+        incr sliver_vias
+      }
+    }
+  }
+}
+puts "Removed $sliver_vias vias whose cuts overhang their straps"
+
 connect_supply
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/final_$net.rpt
