@@ -114,6 +114,10 @@ checks:
 	done; \
 	env STAGE_DATABASE=$(STAGE_VIEWS)/final.odb TOP_DATABASE=$(TOP_VIEWS)/final.odb \
 	  $(OPENROAD_SCRIPT) scripts/count_cells.tcl || status=1; \
+	$(PYTHON_EXE) scripts/layout_rules.py --gds $(STAGE_VIEWS)/final.gds --top duckweed_stage \
+	  --report $(CHECKS_DIR)/layout_rules_duckweed_stage.rpt --threads $(THREADS) || status=1; \
+	$(PYTHON_EXE) scripts/layout_rules.py --gds $(TOP_VIEWS)/final.gds --top duckweed \
+	  --report $(CHECKS_DIR)/layout_rules_duckweed.rpt --threads $(THREADS) || status=1; \
 	env SCAN_DB=$(STAGE_VIEWS)/final.odb $(OPENROAD_SCRIPT) scripts/check_scan.tcl || status=1; \
 	env SCAN_DB=$(TOP_VIEWS)/final.odb SCAN_BLOCK_MAPS="duckweed_stage $(STAGE_VIEWS)/views/duckweed_stage.chains" \
 	  $(OPENROAD_SCRIPT) scripts/check_scan.tcl || status=1; \

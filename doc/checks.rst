@@ -4,7 +4,8 @@ Project checks
 The sign-off command judges most of the design, but it leaves out a few points that we
 check with scripts of our own: the reset behaviour of the netlists in a four-state
 simulation, the timing of the top with the stages flattened in, the slew along the clock
-trees, and the share of SLVT cells. Earlier scripts check the floorplan and the scan
+trees, the share of SLVT cells, and the layout rules that its DRC reads in windows only
+or not at all. Earlier scripts check the floorplan and the scan
 chains, and a simulation of the whole final netlist checks scan, MBIST and the TAP. Each
 script runs from the repository's root, prints one figure or a short table, ends with
 ``pass`` or with ``FAIL`` lines, and exits with status 1 when it fails or cannot run: a
@@ -24,6 +25,9 @@ Script                             What it checks                             Fi
                                    at most 35%
 ``scripts/check_floorplan.tcl``    Outline, memories, stage row and pins      Misses of the floorplan rules
                                    against the floorplan rules
+``scripts/layout_rules.py``        Over the whole die, each cut inside its    Markers by rule, the smallest
+                                   metals, and spacing at short edges on M1   gap and the first places
+                                   to M3, M8 and M9
 ``scripts/check_scan.tcl``         Chains traced from the database: count,    Chains, flops, longest chain and
                                    balance, coverage, lockup latches,         its excess over the mean, lockup
                                    scan enable                                latches
@@ -226,6 +230,54 @@ up to the hold cells that ``scripts/count_cells.tcl`` counts.
 through every chain of a netlist in Verilator and checks that each chain delivers it at
 the length and inversion of the chain map, which ``scripts/chain_map.tcl`` writes from the
 database (``SCAN_DB``, ``SCAN_MAP``).
+
+Whole-die layout rules
+----------------------
+
+The sign-off command's DRC runs the flow's KLayout deck on a sample of 10 um windows of a
+large die, so a fault outside them goes unseen. The deck also leaves out the design rule
+manual's spacing rules that depend on edge length. Its rules for a tip facing a side or
+another tip on M1 to M3, and for a short edge on M8 and M9, drop every marker that
+touches a long edge, and a gap between two shapes always does.
+``scripts/layout_rules.py --gds GDS --top CELL --report FILE`` reads the whole die in
+KLayout's hierarchical mode and checks two things.
+
+Every cut of V1 to V8 must lie inside the metal below it and the metal above it (rule
+AUX.1 of each via layer). Edges that face each other across a gap, measured by
+projection, must stand at least the spacing that the manual gives for their lengths. A
+tip is an edge of 36 nm or less on M1 to M3, and one under 80 nm on M8 and M9. Pin shapes
+(datatype 251) count as metal, as the drawing (datatype 0) does. Side-to-side spacing
+and corners are left to the deck, which checks them.
+
+=====  =============================================  ===============
+Rule   Edges, M1 to M3                                Spacing (nm)
+=====  =============================================  ===============
+S.2    A tip and an edge over 36 nm                   25
+S.3    Two tips of 24 to 36 nm                        27
+S.4    Two tips under 24 nm                           31
+S.5    A tip of 24 to 36 nm and one under 24 nm       31
+=====  =============================================  ===============
+
+=====  =============================================  ===============
+Rule   Edges, M8 and M9                               Spacing (nm)
+=====  =============================================  ===============
+S.2    A tip and an edge of 80 nm or more             43
+S.3    Two tips                                       46
+S.4    Any edge and one of 60 to 80 nm                60
+S.5    Any edge and one of 80 to 120 nm               80
+S.6    Any edge and one of 120 to 500 nm              120
+S.7    Any edge and one of 500 to 1,000 nm            500
+S.8    Any edge and one of 1,000 nm or more           1,000
+=====  =============================================  ===============
+
+The script fails on any marker, and its report gives the count, the smallest gap and the
+first 20 places of each rule. ``make checks`` runs it on the final GDS of both levels.
+``tests/layout/rules.py``, which CI runs, draws each fault 1 nm inside its rule and the
+same shapes at the rule, and passes only if every fault is found and nothing at the rule
+is. It failed on each of six altered copies of the script: with the tip-to-side spacing
+of M1 to M3 lowered to 24 nm (3 of its 77 cases), with the pin datatype left out (1),
+with the metal below or above a cut left out (8 each), with every spacing check
+emptied (27), and with the exit status held at 0.
 
 Whole-netlist simulation
 ------------------------

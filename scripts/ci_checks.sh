@@ -31,6 +31,9 @@ check eco_source make -f flow/patch.mk patch-source
 check eco_function signoff run signoff/duckweed_eco.toml -j "$threads" -D build="$out" --only lock,design,bench --out "$out/signoff_eco"
 check stage_function signoff run signoff/duckweed_stage.toml -j "$threads" -D build="$out" --only lock,design --out "$out/signoff_stage"
 
+# Whole-die layout rules on drawn faults
+check layout_rules "${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module}" tests/layout/rules.py --work "$out/layout_rules"
+
 # Stage through placement and its abstract, then its constraints, taps and floorplan
 check stage_place make -f flow/flow.mk LEVEL=duckweed_stage BUILD_ROOT="$out" THREADS="$threads" place abstract
 check stage_early signoff run signoff/duckweed_stage.toml -j "$threads" -D build="$out" --early "$out/duckweed_stage/6_dpl.odb" --out "$out/signoff_stage_early"
