@@ -62,6 +62,9 @@ counted before detailed routing.
    "release_1_2, base of 716cb85", "top, sign-off", "+18.4", "0", "-7.2", "0", "0", "32,431", "5,552"
    "release_1_2, first layout", "ECO top, sign-off", "+18.7", "0", "-1.2", "0", "0", "32,747", "5,574"
    "release_1_2", "ECO top, sign-off", "+18.7", "0", "+2.8", "0", "0", "32,748", "5,574"
+   "layout_rules", "stage, sign-off", "+14.8", "0", "+1.8", "0", "0", "21,758", "3,385"
+   "layout_rules", "top, sign-off", "+18.4", "0", "-7.2", "0", "0", "32,431", "5,552"
+   "layout_rules", "ECO top, sign-off", "+18.7", "0", "+2.8", "0", "0", "32,748", "5,574"
 
 Areas are standard-cell area without the macros; at sign-off they are the command's
 figure, before that the flow report's. The lanes run counts all five

@@ -28,26 +28,32 @@ it into the routed top that make rebuilds from the unchanged base. `make handoff
 off release 1.2, the stage and the patched top.
 
 Release 1.2 is not signed off. No uninterrupted `make signoff` of it has run from a
-clean checkout, and `make signoff` ends with release 1.1's frozen top open on its two
-scan_en rows in `signoff/pending` (Open items). The build of runs/release_1_2.rst ran
-the steps of `make signoff` by hand, in one working copy, on the base that the head
-rebuilds. There the sign-off command gave `SIGNOFF PASS` on the stage, with 28 checks
-passed, and on the patched top, with 30 checks passed and the patch's goals met, and
-`make checks-eco` passed. Release 1.1's top, rebuilt on the same build, fails only on
-scan_en, which now takes its 4 ns budget in capture, at five SE pins that the patch
-delays. That top is not delivered.
+clean checkout. `make signoff` ends with release 1.1's frozen top open on its two
+scan_en rows in `signoff/pending`, and with `make checks-eco` failing on the gaps at
+short edges that the whole-die layout check finds at both levels (Open items). The
+build of runs/layout_rules.rst ran `make signoff` in one working copy, after the stage
+had been built to its views by its own step. There the sign-off command gave `SIGNOFF
+PASS` on the stage, with 29 checks passed, and on the patched top, with ECO_CHECKS checks
+passed and the patch's goals met. Release 1.1's top, rebuilt on the same build, fails
+only on scan_en, which now takes its 4 ns budget in capture, at five SE pins that the
+patch delays. That top is not delivered. The finish step of both tops removes eight
+supply vias over the job memory whose V7 cuts stood outside M8, which sign-off's sampled
+windows had missed. The build of runs/release_1_2.rst, the first of release 1.2, still
+had them.
 
 Release 1.1 is commit 6be85ac (runs/release_1_1.rst). One uninterrupted `make signoff`
 from a clean checkout of it gave `SIGNOFF PASS` at both levels, and the release bars
-passed at both. Release 1.0 is commit ac2c401 (runs/release.rst). The RTL in `rtl/` is
-frozen as of commit 98b3534, and later changes to the delivered design are made in the
-patch (design specification, RTL freeze).
+passed at both. Its top carries those eight vias. Release 1.0 is commit ac2c401
+(runs/release.rst). The RTL in `rtl/` is frozen as of commit 98b3534, and later changes
+to the delivered design are made in the patch (design specification, RTL freeze).
 
 ## Targets and results
 
-Each figure of release 1.2 comes from the build of runs/release_1_2.rst: the sign-off
+Each figure of release 1.2 comes from the build of runs/layout_rules.rst: the sign-off
 command's runs on the stage and the patched top, its bench check for the bench figures,
-and the project's own scripts, run by `make checks-eco`, as named. Release 1.1's figures
+and the project's own scripts, run by `make checks-eco`, as named. They equal those of
+the earlier build of runs/release_1_2.rst, except the top's VSS drop and the whole-die
+rules, which that build did not measure. Release 1.1's figures
 come from its release run. Power and IR drop rest on the memories' estimated power, since
 they have no characterised power, and are estimates.
 
@@ -68,8 +74,10 @@ they have no characterised power, and are estimates.
 | Top port skew (SS) and clock-pin slew (TT) | 47 ps, 60 ps | 38.8 ps, 35.5 ps | 39.1 ps, 35.5 ps | ECO top sign-off |
 | Top flattened with the stages | 0 ps | setup +18.7 ps (SS), hold +2.8 ps (FF), in every mode | setup +18.4 ps, hold +4.0 ps | `scripts/flat_timing.tcl` |
 | Stage clocks against the top's registers | within 15 ps | +0.1 to +6.4 ps (SS), -13.6 to +2.0 ps (FF) | +0.9 to +11.5 ps (SS), -11.5 to +2.6 ps (FF) | `scripts/flat_timing.tcl` |
-| Top DRC, LVS, routing | clean | DRC, LVS and routing pass | clean | ECO top sign-off |
-| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.71% VDD, 1.73% VSS (estimate) | 1.71% VDD, 1.73% VSS | ECO top sign-off |
+| Top DRC, LVS, routing | clean | DRC in its sampled windows and with `--seed 21`, LVS and routing pass | clean in the sampled windows | ECO top sign-off |
+| Top IR drop, bumps on a 50 um grid | at most 2.0% | 1.71% VDD, 1.79% VSS (estimate) | 1.71% VDD, 1.73% VSS | ECO top sign-off |
+| Cuts inside their metals, whole die | none outside | none at either level | 56 V7 cuts outside M8 in the top | `scripts/layout_rules.py` |
+| Spacing at short edges, whole die | the design rule manual's | missed: 7,829 gaps in the stage and 42,786 in the patched top, down to 18 nm | not measured | `scripts/layout_rules.py` |
 | Top die area | at most 49,000 um2 | 47,956 um2 | 47,956 um2 | ECO top sign-off |
 | Top cell area and power | release 1.1 goals, 5,603 um2 and 289.4 mW | 5,574.0 um2, 286.3 mW | 5,553.1 um2, 286.6 mW | ECO top sign-off |
 | Routed cells, all levels | the plan, within 3% | 119,780 against 118,712 | 119,495 against 118,712 | `scripts/count_cells.tcl` |
@@ -120,8 +128,9 @@ The test command is:
 It runs `signoff run` with `--only lock,design,bench,coverage,mutants` on release 1.1's
 top, `--only lock,design,bench` on release 1.2's patched copy
 (`signoff/duckweed_eco.toml`) and `--only lock,design` on the stage, the stage's flow
-through placement with its floorplan and scan checks, and `signoff run --early` on both
-levels, all in `build/ci/`.
+through placement with its floorplan and scan checks, `signoff run --early` on both
+levels, and the whole-die layout check on drawn faults (`tests/layout/rules.py`), all
+in `build/ci/`.
 
 `make signoff` builds both levels from a clean checkout to GDS, lays release 1.2's patch
 into the routed top (`make -f flow/patch.mk patch`), runs the sign-off command on the
@@ -129,8 +138,8 @@ stage, the top and the patched top, and runs `make checks-eco`, the project's ow
 on the patched top's final views, after comparing `signoff/duckweed_eco.except.toml`
 with the cone step's list (`make -f flow/patch.mk patch-except` writes it again). The
 checks are the reset simulations, flat timing and clock-tree slew of the top in every
-mode at SS and FF, the cell count, the scan checks and shift simulations, the floorplan
-checks, the simulations of the whole final netlist (scan, RUNBIST and TAP), the memory
+mode at SS and FF, the cell count, the whole-die layout rules of both levels' GDS, the
+scan checks and shift simulations, the floorplan checks, the simulations of the whole final netlist (scan, RUNBIST and TAP), the memory
 observation and background runs, the adder-term proof, and a comparison of
 `signoff/duckweed.bumps.toml` with the top's grid. The stage's sign-off runs beside the
 top's flow, the top's beside the ECO stage, and the checks beside the patched top's
@@ -152,6 +161,12 @@ this:
 - scan_en misses hold in capture by 7.2 ps (FF) and 3.6 ps (TT) on five SE pins of
   release 1.1's frozen top (`signoff/pending`), so `make signoff` ends with that top
   open. The patched top, which is delivered, delays these pins and passes.
+- The gaps at short edges on M1 and M3 break the design rule manual's tip spacing at
+  both levels, and `make checks-eco` fails on them, so `make signoff` ends with an
+  error. The stage has 7,829 of them and the patched top, stages included, 42,786, down
+  to 18 nm against 25 to 31 nm (runs/layout_rules.rst). Sign-off's deck does not check
+  these rules. Clearing them needs the manual's tip rule in the router's view and a new
+  layout of both levels.
 - The release bars have not been applied to release 1.2.
 - The bench's cut-write sweep runs in zero-delay simulation, so it never shows a
   synchroniser that resolves one edge late. A fabric reset that falls within the
