@@ -33,7 +33,7 @@ scan_en rows in `signoff/pending`, and with `make checks-eco` failing on the gap
 short edges that the whole-die layout check finds at both levels (Open items). The
 build of runs/layout_rules.rst ran `make signoff` in one working copy, after the stage
 had been built to its views by its own step. There the sign-off command gave `SIGNOFF
-PASS` on the stage, with 29 checks passed, and on the patched top, with ECO_CHECKS checks
+PASS` on the stage, with 29 checks passed, and on the patched top, with 31 checks
 passed and the patch's goals met. Release 1.1's top, rebuilt on the same build, fails
 only on scan_en, which now takes its 4 ns budget in capture, at five SE pins that the
 patch delays. That top is not delivered. The finish step of both tops removes eight
@@ -64,7 +64,7 @@ they have no characterised power, and are estimates.
 | Pass-through bus latency | at most 5 cycles | 5 | 5 | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100%, 100% (patched RTL) | 100%, 100% | sign-off coverage check |
 | Stage setup and hold, every mode and corner | 0 ps | +14.8 ps, +1.8 ps (scan_en in capture, FF) | +15.7 ps, +4.5 ps | stage sign-off |
-| Stage DRC, LVS, routing | clean | clean | clean | stage sign-off |
+| Stage DRC, LVS, routing | clean | DRC in its sampled windows, LVS and routing pass | DRC in its sampled windows, LVS and routing pass | stage sign-off |
 | Stage IR drop, VDD and VSS | at most 0.4% | 0.340%, 0.357% (estimate) | 0.337%, 0.355% | stage sign-off |
 | Stage die area | at most 7,430 um2 | 7,125 um2 | 7,125 um2 | stage sign-off |
 | Stage cell area and power | release 1.1 goals, 3,405.3 um2 and 61.53 mW | 3,385.0 um2, 60.91 mW | 3,385.4 um2, 60.92 mW | stage sign-off |
